@@ -1,0 +1,499 @@
+Arugula-TSU interface
+=====================
+
+The TSU sits between sixteen engines, the dispatcher and the traffic manager
+of one cluster. Every engine thread asks for a lock by key, waits for its
+grant, releases it, and finally completes its packet by sequence number. This
+page gives what is seen at the ports of both levels, fully enough to verify
+from. Sizes that follow from the queue depth are written with D (lock-class
+credits and bank queue depth, 8) and C (completion-class credits, 2).
+
+All ports are synchronous to ``clk`` and sampled on its rising edge. A
+"cycle n" below is the n-th rising edge after the named event.
+
+Top ports (``tsu_top``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.05 GHz, rooted with the engines' clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, synchronous
+   * - ``eng_req_valid``
+     - in
+     - 16
+     - engine e sends one request word, only against a credit of its class
+   * - ``eng_req_data``
+     - in
+     - 16 x 96
+     - request word of engine e in bits 96e+95 to 96e
+   * - ``eng_lock_credit``
+     - out
+     - 16
+     - returns one lock-class credit to engine e
+   * - ``eng_cpl_credit``
+     - out
+     - 16
+     - returns one completion-class credit to engine e
+   * - ``eng_gnt_valid``
+     - out
+     - 16
+     - one grant word to engine e, sent only against a grant credit
+   * - ``eng_gnt_data``
+     - out
+     - 16 x 24
+     - grant word of engine e in bits 24e+23 to 24e
+   * - ``eng_gnt_credit``
+     - in
+     - 16
+     - engine e has freed one grant buffer
+   * - ``tm_valid``
+     - out
+     - 1
+     - an ordered packet is offered to the traffic manager
+   * - ``tm_data``
+     - out
+     - 64
+     - sequence number (bits 63 to 48) and descriptor (bits 47 to 0)
+   * - ``tm_ready``
+     - in
+     - 1
+     - the traffic manager takes the packet in this cycle
+   * - ``dsp_skip_valid``
+     - in
+     - 1
+     - the dispatcher retires a sequence number that no engine will complete
+   * - ``dsp_skip_seq``
+     - in
+     - 16
+     - the skipped sequence number
+   * - ``dsp_skip_ready``
+     - out
+     - 1
+     - high when a skip can be taken; low while the TSU is in reset
+   * - ``dsp_retire_valid``
+     - out
+     - 1
+     - a sequence number has left the reorder buffer
+   * - ``dsp_retire_seq``
+     - out
+     - 16
+     - the retired sequence number
+   * - ``test_mode``
+     - in
+     - 1
+     - held low in function, high in scan shift
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, held low in function
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+A transfer on ``tm_`` takes place in a cycle where ``tm_valid`` and
+``tm_ready`` are both high. ``tm_valid`` and ``tm_data`` hold until it does.
+A skip is taken in a cycle where ``dsp_skip_valid`` and ``dsp_skip_ready``
+are both high.
+
+Request word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95 to 93
+     - opcode
+   * - 92 to 69
+     - reserved, must be zero
+   * - 68 to 64
+     - thread
+   * - 63 to 48
+     - sequence number of the thread's packet
+   * - 47 to 0
+     - key (lock class), descriptor (complete) or register access (configuration)
+
+The opcode's top bit names the credit class of every code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Class
+     - Request
+     - Answer
+   * - 000
+     - lock
+     - acquire
+     - grant or error
+   * - 001
+     - lock
+     - release
+     - none
+   * - 010, 011
+     - lock
+     - reserved
+     - none
+   * - 100
+     - completion
+     - complete
+     - none
+   * - 101
+     - completion
+     - configuration write
+     - acknowledge or error
+   * - 110
+     - completion
+     - configuration read
+     - data or error
+   * - 111
+     - completion
+     - reserved
+     - none
+
+A configuration access carries the register address in key bits 39 to 32
+and the write data in key bits 15 to 0. Its other key bits are ignored.
+
+A thread waits on an acquire and on a configuration access. It has at most
+one of them outstanding, counted from the cycle its request enters the port
+register to the cycle its answer leaves the grant port register. A second
+waited request from the same thread in that interval is rejected at the port
+(kind 5 below) and never reaches a bank or the configuration registers.
+
+Grant word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23 to 21
+     - kind
+   * - 20 to 16
+     - thread
+   * - 15 to 0
+     - tag
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Meaning
+     - Tag
+   * - 0
+     - lock granted
+     - sequence number of the granted acquire
+   * - 1
+     - error: the acquire or configuration access failed and changed nothing
+     - sequence number of the request
+   * - 2
+     - configuration write done
+     - sequence number of the request
+   * - 3
+     - configuration read data
+     - register value
+   * - 5
+     - rejected at the port: malformed, or a second waited request
+     - sequence number of the request
+
+Kinds 4, 6 and 7 are never sent.
+
+Credits
+-------
+
+Each engine holds three counts, and every one starts at zero when the engine
+is reset.
+
+* Lock-class credits. The TSU returns D of them after its reset. A lock-class
+  request holds its credit until it leaves its bank queue, or, if it is
+  rejected or malformed, until the port has dealt with it.
+* Completion-class credits. The TSU returns C of them after its reset. A
+  completion is held until it is written into the reorder buffer, a
+  configuration access until its answer leaves the grant port register.
+* Grant credits, held by the TSU for each engine. The TSU's count starts at
+  G = 32 + D + C (42) when the TSU is reset. The engine never sends a pulse
+  to fill it, and pulses ``eng_gnt_credit`` only to return a buffer that a
+  thread has emptied.
+
+A credit line carries at most one credit a cycle. When several banks dequeue
+requests of one engine in the same cycle, their credits leave on later
+cycles, one a cycle.
+
+Key hash
+--------
+
+The hash is part of the interface, so that software can order nested locks.
+With the key split into k0 = key[12:0], k1 = key[25:13], k2 = key[38:26] and
+k3 = {4'b0000, key[47:39]}, the hash is h = k0 ^ k1 ^ k2 ^ k3. The bank is
+h[2:0] and the lock index h[12:3]. Two keys map to one lock exactly when their
+hashes are equal. For example, keys 0x000000000000 and 0x000000002001 differ
+in bit 0 and bit 13, so both hash to zero and share lock 0 of bank 0.
+
+Locks
+-----
+
+A lock is identified by (bank, lock index). Its owner is a context, engine
+times 32 plus thread. It counts up to four holds by its owner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Lock state
+     - Outcome
+   * - acquire by c
+     - free
+     - c owns it with one hold, grant to c
+   * - acquire by c
+     - owned by c, fewer than four holds
+     - one more hold, grant to c
+   * - acquire by c
+     - owned by c, four holds
+     - error to c, no change
+   * - acquire by c
+     - owned by another context
+     - c joins the tail of the lock's waiters, no answer yet
+   * - release by c
+     - owned by c, more than one hold
+     - one hold fewer
+   * - release by c
+     - owned by c, one hold, waiters
+     - the head waiter w owns it with one hold, grant to w with w's tag
+   * - release by c
+     - owned by c, one hold, no waiters
+     - the lock is free
+   * - release by c
+     - free, or owned by another context
+     - no change, release error in the error status
+
+Waiters are served in the order in which their acquires were issued in the
+bank. A grant of kind 0 carries the sequence number of the acquire that it
+answers, so the engine can match it to its packet.
+
+Reorder buffer
+--------------
+
+The reorder buffer holds 512 entries indexed by sequence number modulo 512.
+Its head starts at the sequence base (register 0, zero after reset). A
+complete request with sequence number s and descriptor d writes entry s if
+(s - head) modulo 65536 is below 512 and the entry is empty. The entry at the
+head drains as soon as it is filled: a completed entry is offered on ``tm_``
+with ``tm_data`` = {s, d}, a skipped one is not offered. Each entry that
+drains, completed or skipped, is reported on ``dsp_retire_`` in the cycle in
+which it leaves, and the head moves on by one. The buffer drains at most one
+entry a cycle.
+
+A completion or a skip outside the window, or onto a filled entry, changes
+nothing. It sets its bit in the error status, and its sequence number is
+kept in register 3.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Contents
+   * - 0
+     - sequence base
+     - read, write
+     - 0
+     - sequence number at the head of the reorder buffer
+   * - 1
+     - error status
+     - read, write one to clear
+     - 0
+     - sticky error bits, below
+   * - 2
+     - bank status
+     - read
+     - 0
+     - bit b is ``init_done`` of bank b
+   * - 3
+     - error sequence
+     - read
+     - 0
+     - sequence number of the last completion or skip in error
+
+A write of the sequence base is taken only while the reorder buffer holds no
+entry and no completion is on its way into it, and is answered with an error
+otherwise. A write to a read-only register, or an access to an address above
+3, is answered with an error and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Error
+   * - 0
+     - release of a free lock, or by a context that does not own it
+   * - 1
+     - invalid lock operation reached a bank (the top never sends one)
+   * - 2
+     - parity error in a lock word or a waiter entry
+   * - 3
+     - malformed request: reserved opcode, or reserved bits not zero
+   * - 4
+     - completion outside the window
+   * - 5
+     - completion onto a filled entry
+   * - 6
+     - skip outside the window or onto a filled entry
+   * - 7
+     - waited request rejected because the thread already had one outstanding
+
+Requests that meet
+------------------
+
+* Several requests for one lock reach a bank in one cycle. The bank's
+  round-robin arbiter sets their order, which is free. Each takes effect
+  exactly as if it had been alone, after those before it. Requests of one
+  engine to one bank keep their order.
+* Requests for the two locks of one memory word in consecutive cycles. Each
+  lock behaves as if the other did not exist.
+* Requests of one engine to different banks have no order among them.
+* Grants for one engine from several banks and configuration answers in one
+  cycle. The order in which they leave is free.
+* Two completions for one sequence number. The first to reach the reorder
+  buffer is stored and the second is a duplicate (bit 5). When both arrive in
+  one cycle, the one from the lower-numbered engine is first.
+* A skip and a completion for one sequence number in one cycle. The skip is
+  taken and the completion is a duplicate.
+* A waiter entry is indexed by context. A context cannot be in two waiter
+  lists, because a thread has at most one acquire outstanding.
+
+Reset
+-----
+
+``rst_n`` reaches every bank and every region of the top through R = 4
+register stages, so all logic leaves reset in the same cycle. It must be low
+for at least R + 1 = 5 cycles. Reset loses every lock, waiter, completion and
+credit, so the engines, the traffic manager and the dispatcher are reset with
+the TSU.
+
+Counting from the first rising edge at which ``rst_n`` is sampled high as
+cycle 0, the TSU leaves reset in cycle R. Until then every output is low. In
+cycles R + 1 to R + D it pulses ``eng_lock_credit`` once a cycle to every
+engine, and in cycles R + 1 to R + C ``eng_cpl_credit``. ``dsp_skip_ready``
+rises in cycle R + 1. A request may therefore be sent in the cycle after the
+first credit arrives. No port accepts a transfer while the logic behind it is
+in reset, since no credit is out and ``dsp_skip_ready`` is low.
+
+Each bank then clears its lock table, one row of its four lock memories a
+cycle (128 cycles), and raises ``init_done``. Lock requests that arrive
+during the clear wait in the bank's queues.
+
+Duties of the other side
+------------------------
+
+* An engine leaves reset no later than cycle R, so that it sees its first
+  credits.
+* An engine's grant buffer holds G = 32 + D + C grants, and it frees a buffer
+  whenever a thread takes its grant, whatever its request side is doing.
+* A thread that holds several locks takes them in increasing order of
+  (bank, lock index).
+* A thread has at most one acquire or configuration access outstanding.
+* The dispatcher issues or skips sequence number s only after
+  ``dsp_retire_`` has reported s - 512, and skips only numbers that no engine
+  will complete.
+* Request words keep their reserved bits at zero.
+
+Latency
+-------
+
+An uncontended acquire is granted nine cycles after its request enters the
+engine's port register, for every engine and every bank. The steps are given
+in the specification.
+
+Bank ports (``tsu_bank``)
+-------------------------
+
+The request lane of engine e is bits 33e+32 to 33e of ``req_data`` and holds
+{op 2, thread 5, lock 10, tag 16}. The lane is broadcast to all banks, and
+``req_valid`` bit e is private to this bank. A bank grant is {engine 4, kind
+3, thread 5, tag 16}, where the low 24 bits are the engine's grant word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock, reset from the top's reset pipeline
+   * - ``req_valid``
+     - in
+     - 16
+     - a request for this bank on lane e
+   * - ``req_data``
+     - in
+     - 16 x 33
+     - request lanes
+   * - ``req_deq``
+     - out
+     - 16
+     - a request of engine e has left its queue (its lock credit is free)
+   * - ``gnt_n_valid``, ``gnt_n_data``
+     - out
+     - 1, 28
+     - grant to an engine 0 to 7
+   * - ``gnt_n_credit``
+     - in
+     - 1
+     - the north grant merge has freed one ingress entry of this bank
+   * - ``gnt_s_valid``, ``gnt_s_data``
+     - out
+     - 1, 28
+     - grant to an engine 8 to 15
+   * - ``gnt_s_credit``
+     - in
+     - 1
+     - the south grant merge has freed one ingress entry of this bank
+   * - ``init_done``
+     - out
+     - 1
+     - the lock table has been cleared since reset
+   * - ``err_release``, ``err_invalid``, ``err_parity``
+     - out
+     - 1 each
+     - one-cycle pulse for each such error (error status bits 0 to 2)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - the bank's two scan chains
+
+Lane opcodes are 0 acquire, 1 release, and 2 and 3 invalid. An invalid
+operation changes no state, sends no grant and pulses ``err_invalid``. The
+bank may send a grant to an end only against a credit, and holds four
+credits for each end when it leaves reset. A request on lane e is sent only
+while engine e has a free entry in this bank's queue, which the top ensures
+through the engine's lock-class credits.
