@@ -1,0 +1,14 @@
+# Commands of synthesis, layout, simulation and equivalence, for every level's flow
+
+FLOW_THREADS ?= 4
+export FLOW_THREADS
+
+SYNTH = gatesyn tools/synth.tcl
+PNR = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
+SIM = poppy
+EQUIV = eqcheck
+
+# Every layout stage aims its timing, repair and reports at sign-off. The views are written
+# without that aim, from the libraries' tables alone.
+PNR_HOOK_FILES = tools/hooks/aim.tcl tools/hooks/views.tcl
+PNR_HOOKS = STAGE_HOOK=tools/hooks/aim.tcl VIEW_HOOK=tools/hooks/views.tcl
