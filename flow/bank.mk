@@ -1,0 +1,59 @@
+# Lock bank settings, by stage
+
+BANK_TOP := tsu_bank
+BANK_SDC_FUNC := flow/sdc/tsu_bank_func.sdc
+
+# Synthesis
+BANK_SYNTH_SOURCES ?= $(sort $(wildcard rtl/tsu_*.v))
+BANK_SYNTH_INCLUDES ?= $(wildcard rtl/*.vh)
+
+# Floorplan. At D = 10 synthesis gives 2,670 um2 of cells, and the first placement on a
+# 7,340 um2 core came to 69.3% with scan flops, port buffers and repair. The 62% target then
+# needs 8,200 um2. With the height at 0.8 times the width plus 11 um, which keeps the top's
+# die at 1.6 times taller than wide, that is 94.6 x 86.7 um, and the 87 um edge takes the
+# 632 pins 0.14 um apart on two layers.
+BANK_CORE_WIDTH := 94.608
+BANK_CORE_HEIGHT := 86.67
+BANK_CORE_MARGIN := 1.08
+BANK_PLACE_SITE := asap7sc7p5t
+
+# Scan
+BANK_SCAN_ENABLE := scan_en
+BANK_SCAN_BAND := 5.4
+BANK_SCAN_IN_PREFIX := scan_in
+BANK_SCAN_OUT_PREFIX := scan_out
+
+# Memories in three columns of two, the lock tables outermost and the waiter tables next to
+# the pipeline, since a release right behind a release reads NEXT from NEXT's own output.
+# The channels between columns hold rows for the memories' input and output logic.
+BANK_MACRO_MASTER := fakeregfile_128x64
+BANK_MACRO_ORDER := *u_lock_memory_* *u_next_memory* *u_tag_memory*
+BANK_MACRO_PER_COLUMN := 2
+BANK_MACRO_CHANNEL := 8
+BANK_MACRO_GAP := 1
+
+# Taps at most 30 um from any cell along its wells
+BANK_TAP_CELL := TAPCELL_ASAP7_75t_L
+BANK_TAP_DISTANCE := 25
+BANK_MACRO_HALO_X := 1
+BANK_MACRO_HALO_Y := 1
+
+# Power grid
+BANK_GRID_M5_PITCH := 5.4
+BANK_GRID_M5_OFFSET := 0.3
+BANK_GRID_M6_PITCH := 5.4
+BANK_GRID_M6_OFFSET := 0.513
+BANK_GRID_MACRO_HALO := 0.5
+BANK_GRID_MACRO_M5_PITCH := 2.16
+BANK_GRID_MACRO_M5_OFFSET := 1
+
+# Pins
+BANK_CLOCK_PORT := clk
+BANK_PIN_LAYERS := M4 M6
+BANK_PIN_LENGTH := 0.2
+BANK_PIN_MARGIN := 2
+
+# Placement
+BANK_PLACE_DENSITY := 0.7
+BANK_PORT_BUFFER := BUFx4_ASAP7_75t_L
+BANK_SETUP_MARGIN := 0

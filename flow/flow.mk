@@ -1,0 +1,183 @@
+# Implementation targets of the lock bank, from RTL to the placed database and its views
+
+include tools/tools.mk
+include flow/kit.mk
+include flow/bank.mk
+
+BANK_BUILD ?= build/tsu_bank
+
+.PHONY: bank-synth bank-floorplan bank-place bank-abstract FORCE
+FORCE:
+
+# A stage is redone when the content of its inputs or the value of its settings changes, not
+# their dates: the stamp holds their hashes and is rewritten only when these differ.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	  $(foreach name,$(STAGE_SETTINGS),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The layout stages read the slow corner, their input and their own settings.
+bank_layout_env = FLOW_FREE_TEST_CONTROLS=1 PLATFORM_DIR=$(PLATFORM_DIR) SCRIPTS_DIR=flow/scripts \
+  SLOW_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DONT_USE="$(LAYOUT_DONT_USE)" \
+  DESIGN=$(BANK_TOP) STAGE_SDC=$(BANK_SDC_FUNC) STAGE_IN=$(STAGE_INPUT) STAGE_OUT=$(@D) $(PNR_HOOKS) \
+  SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
+  $(foreach name,$(filter BANK_%,$(STAGE_SETTINGS)),$(name:BANK_%=%)='$($(name))')
+
+bank_layout_inputs = flow/scripts/open.tcl $(BANK_SDC_FUNC) $(PNR_HOOK_FILES)
+bank_layout_settings = SLOW_LIBS LAYOUT_DONT_USE TECH_LEF CELL_LEFS
+
+define run_layout
+	@echo "layout: $(1) into $(@D)"
+	@rm -f $@
+	@$(bank_layout_env) $(PNR) -log $(@D)/$(1).log flow/scripts/$(1).tcl > /dev/null \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+# Synthesis
+$(BANK_BUILD)/synth/%: private STAGE_SETTINGS = BANK_TOP BANK_SYNTH_SOURCES SYNTH_LIBS SYNTH_DONT_USE \
+  SYNTH_SLVT_MAX_PCT
+$(BANK_BUILD)/synth/inputs.sha: $(BANK_SYNTH_SOURCES) $(BANK_SYNTH_INCLUDES) tools/synth.tcl \
+  $(BANK_SDC_FUNC) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/synth/$(BANK_TOP).v: $(BANK_BUILD)/synth/inputs.sha
+	@echo "synthesis: $(BANK_TOP) into $(@D)"
+	@rm -rf $@ $(@D)/stages
+	@FLOW_FREE_TEST_CONTROLS=1 SYNTH_TOP=$(BANK_TOP) SYNTH_OUT=$(@D) SYNTH_SOURCES="$(BANK_SYNTH_SOURCES)" \
+	  SYNTH_INCLUDE=rtl SYNTH_SDC=$(BANK_SDC_FUNC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
+	  $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log; cat $(@D)/vt.txt
+
+bank-synth: $(BANK_BUILD)/synth/$(BANK_TOP).v
+
+# Floorplan
+$(BANK_BUILD)/floorplan/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_CORE_WIDTH \
+  BANK_CORE_HEIGHT BANK_CORE_MARGIN BANK_PLACE_SITE
+$(BANK_BUILD)/floorplan/%: private STAGE_INPUT = $(BANK_BUILD)/synth/$(BANK_TOP).v
+$(BANK_BUILD)/floorplan/inputs.sha: $(BANK_BUILD)/synth/$(BANK_TOP).v flow/scripts/floorplan.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/floorplan/floorplan.odb: $(BANK_BUILD)/floorplan/inputs.sha
+	$(call run_layout,floorplan)
+
+# Scan flop swap
+$(BANK_BUILD)/scan/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_SCAN_ENABLE
+$(BANK_BUILD)/scan/%: private STAGE_INPUT = $(BANK_BUILD)/floorplan/floorplan.odb
+$(BANK_BUILD)/scan/inputs.sha: $(BANK_BUILD)/floorplan/floorplan.odb flow/scripts/scan_swap.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/scan/scan.odb: $(BANK_BUILD)/scan/inputs.sha
+	$(call run_layout,scan_swap)
+
+# Memory placement
+$(BANK_BUILD)/macros/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_MACRO_MASTER \
+  BANK_MACRO_ORDER BANK_MACRO_PER_COLUMN BANK_MACRO_CHANNEL BANK_MACRO_GAP
+$(BANK_BUILD)/macros/%: private STAGE_INPUT = $(BANK_BUILD)/scan/scan.odb
+$(BANK_BUILD)/macros/inputs.sha: $(BANK_BUILD)/scan/scan.odb flow/scripts/macros.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/macros/macros.odb: $(BANK_BUILD)/macros/inputs.sha
+	$(call run_layout,macros)
+
+# Taps
+$(BANK_BUILD)/taps/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_TAP_CELL BANK_TAP_DISTANCE \
+  BANK_MACRO_HALO_X BANK_MACRO_HALO_Y
+$(BANK_BUILD)/taps/%: private STAGE_INPUT = $(BANK_BUILD)/macros/macros.odb
+$(BANK_BUILD)/taps/inputs.sha: $(BANK_BUILD)/macros/macros.odb flow/scripts/taps.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/taps/taps.odb: $(BANK_BUILD)/taps/inputs.sha
+	$(call run_layout,taps)
+
+# Power grid
+$(BANK_BUILD)/grid/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_MACRO_MASTER \
+  BANK_GRID_M5_PITCH BANK_GRID_M5_OFFSET BANK_GRID_M6_PITCH BANK_GRID_M6_OFFSET BANK_GRID_MACRO_HALO \
+  BANK_GRID_MACRO_M5_PITCH BANK_GRID_MACRO_M5_OFFSET
+$(BANK_BUILD)/grid/%: private STAGE_INPUT = $(BANK_BUILD)/taps/taps.odb
+$(BANK_BUILD)/grid/inputs.sha: $(BANK_BUILD)/taps/taps.odb flow/scripts/grid.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/grid/grid.odb: $(BANK_BUILD)/grid/inputs.sha
+	$(call run_layout,grid)
+
+# Pins, placed once the straps are known
+$(BANK_BUILD)/pins/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_CLOCK_PORT BANK_PIN_LAYERS \
+  BANK_PIN_LENGTH BANK_PIN_MARGIN
+$(BANK_BUILD)/pins/%: private STAGE_INPUT = $(BANK_BUILD)/grid/grid.odb
+$(BANK_BUILD)/pins/inputs.sha: $(BANK_BUILD)/grid/grid.odb flow/scripts/pins.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/pins/pins.odb: $(BANK_BUILD)/pins/inputs.sha
+	$(call run_layout,pins)
+
+bank-floorplan: $(BANK_BUILD)/pins/pins.odb
+
+# Global placement
+$(BANK_BUILD)/global/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_PLACE_DENSITY
+$(BANK_BUILD)/global/%: private STAGE_INPUT = $(BANK_BUILD)/pins/pins.odb
+$(BANK_BUILD)/global/inputs.sha: $(BANK_BUILD)/pins/pins.odb flow/scripts/place_global.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/global/global.odb: $(BANK_BUILD)/global/inputs.sha
+	$(call run_layout,place_global)
+
+# Scan chains
+$(BANK_BUILD)/stitch/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_SCAN_BAND \
+  BANK_SCAN_IN_PREFIX BANK_SCAN_OUT_PREFIX
+$(BANK_BUILD)/stitch/%: private STAGE_INPUT = $(BANK_BUILD)/global/global.odb
+$(BANK_BUILD)/stitch/inputs.sha: $(BANK_BUILD)/global/global.odb flow/scripts/scan_stitch.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/stitch/stitch.odb: $(BANK_BUILD)/stitch/inputs.sha
+	$(call run_layout,scan_stitch)
+
+# Repair and legal placement
+$(BANK_BUILD)/place/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_PORT_BUFFER BANK_SETUP_MARGIN \
+  SYNTH_SLVT_MAX_PCT
+$(BANK_BUILD)/place/%: private STAGE_INPUT = $(BANK_BUILD)/stitch/stitch.odb
+$(BANK_BUILD)/place/inputs.sha: $(BANK_BUILD)/stitch/stitch.odb flow/scripts/place_detail.tcl \
+  $(bank_layout_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/place/place.odb: $(BANK_BUILD)/place/inputs.sha
+	$(call run_layout,place_detail)
+	@cat $(@D)/summary.txt
+
+bank-place: $(BANK_BUILD)/place/place.odb
+
+# Abstract and timing views, one session a corner. The views are written without the port
+# drivers, which would count into every arc, and without derates, which the top applies.
+$(BANK_BUILD)/abstract/$(BANK_TOP).views.sdc: $(BANK_SDC_FUNC)
+	@mkdir -p $(@D)
+	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_timing_derate/d' $< > $@
+
+view_libs_slow = $(SLOW_LIBS)
+view_libs_typical = $(TYPICAL_LIBS)
+view_libs_fast = $(FAST_LIBS)
+
+$(BANK_BUILD)/abstract/%: private STAGE_SETTINGS = $(bank_layout_settings) TYPICAL_LIBS FAST_LIBS
+$(BANK_BUILD)/abstract/%: private STAGE_INPUT = $(BANK_BUILD)/place/place.odb
+$(BANK_BUILD)/abstract/inputs.sha: $(BANK_BUILD)/place/place.odb $(BANK_BUILD)/abstract/$(BANK_TOP).views.sdc \
+  flow/scripts/views.tcl $(PNR_HOOK_FILES) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/abstract/$(BANK_TOP).lef: $(BANK_BUILD)/abstract/inputs.sha
+	@echo "layout: views into $(@D)"
+	@rm -f $(@D)/*.lib $@
+	@$(foreach corner,slow typical fast,$(bank_layout_env) STAGE_SDC=$(@D)/$(BANK_TOP).views.sdc \
+	  VIEW_LIBS="$(view_libs_$(corner))" VIEW_CORNER=$(corner) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) \
+	  $(PNR) -log $(@D)/$(corner).log flow/scripts/views.tcl > /dev/null \
+	  || { tail -20 $(@D)/$(corner).log; exit 1; };)
+
+bank-abstract: $(BANK_BUILD)/abstract/$(BANK_TOP).lef

@@ -1,0 +1,52 @@
+# Top, functional mode
+
+set_units -time ps -capacitance fF
+
+# Clock
+create_clock -name clk -period 952 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls, left free in the flow so that scan enable gets its buffer tree and the
+# shift paths their hold repair
+if {![info exists ::env(FLOW_FREE_TEST_CONTROLS)]} {
+  # Scan enable is held low in function.
+  set_case_analysis 0 [get_ports scan_en]
+  # Test mode is held low in function.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register files have a typical view only, so their arcs carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports -filter "direction == output" {eng_* scan_out*}]
+set_load 10 [get_ports -filter "direction == output" {tm_* dsp_*}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Engine ports. The engines abut and need only 380 ps outside, but the sign-off
+# limits bind the 475 ps of the other ports to these too, so we time them at
+# 475 ps. Every engine port has its register beside the pin, which leaves room.
+set engine_inputs [get_ports -filter "direction == input" eng_*]
+set engine_outputs [get_ports -filter "direction == output" eng_*]
+set_input_delay {*}$outside -max 475 $engine_inputs
+set_input_delay {*}$outside -min 0 $engine_inputs
+set_output_delay {*}$outside -max 475 $engine_outputs
+set_output_delay {*}$outside -min 0 $engine_outputs
+
+# Traffic manager, dispatcher, reset and test ports, 475 ps outside
+set other_inputs [get_ports -filter "direction == input" {tm_* dsp_* rst_n test_mode scan_en scan_in*}]
+set other_outputs [get_ports -filter "direction == output" {tm_* dsp_* scan_out*}]
+set_input_delay {*}$outside -max 475 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max 475 $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs

@@ -1,0 +1,43 @@
+# Lock bank, hardened once and placed eight times
+include = "signoff/tsu_bank.limits.toml"
+design = "designs/tsu_bank.json"
+
+[files]
+synth = "build/tsu_bank/synth/tsu_bank.v"
+def = "build/tsu_bank/place/tsu_bank.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/tsu_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/tsu_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.v"]
+
+# Port budgets, one set for all eight placements: 55% of the period
+# outside on inputs and 60% on outputs, from the mean clock arrival.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.524]
+output_ns = [0.0, 0.571]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"

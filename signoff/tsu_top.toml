@@ -1,0 +1,32 @@
+# Top: engine ports, hashing, spine, grant merge, reorder buffer, and the
+# eight hardened banks
+include = "signoff/tsu_top.limits.toml"
+design = "designs/tsu_top.json"
+patience = 3
+
+[files]
+synth = "build/tsu_top/synth/tsu_top.v"
+def = "build/tsu_top/place/tsu_top.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/tsu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/tsu_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "tsu_bank"
+lef = "build/tsu_bank/abstract/tsu_bank.lef"
+lib = { slow = "build/tsu_bank/abstract/tsu_bank_slow.lib", fast = "build/tsu_bank/abstract/tsu_bank_fast.lib", typical = "build/tsu_bank/abstract/tsu_bank_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
