@@ -1,6 +1,6 @@
-// Sizing shared by both levels
+// Sizing common to both levels
 
-localparam QUEUE_DEPTH = 8;
+localparam QUEUE_DEPTH = 10;
 localparam CPL_CREDITS = 2;
 localparam GNT_CREDITS = 32 + QUEUE_DEPTH + CPL_CREDITS;
 localparam MERGE_DEPTH = 4;
