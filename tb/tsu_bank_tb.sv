@@ -1,0 +1,1432 @@
+// Self-checking testbench of one lock bank, driven as tsu_top drives it
+
+module tsu_bank_tb;
+
+  import tsu_ref_pkg::*;
+
+  localparam int ERROR_LIMIT = 20;
+  localparam int NORTH = 0;
+  localparam int SOUTH = 1;
+
+  // The bank's latency is not fixed at its ports, so we bound the err_
+  // pulse after its req_deq, and the rise of init_done after the clear,
+  // loosely.
+  localparam int ERR_LATENCY_MAX = 8;
+  localparam int INIT_SLACK = 4;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int GRANT_WAIT_MAX = 64;
+
+  // A round-robin arbiter serves a waiting queue head within ENGINES - 1
+  // other issues. We allow a few more for the cycles before a new head can
+  // issue.
+  localparam int PASSED_OVER_MAX = ENGINES + 4;
+
+  // Clock
+  real period_ns;
+  logic clk;
+
+  initial begin
+    period_ns = 0.952;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(period_ns / 2.0);
+      /* verilator lint_on ZERODLY */
+      clk = ~clk;
+    end
+  end
+
+  // Bank ports
+  logic rst_n;
+  logic [15:0] req_valid;
+  logic [16*33-1:0] req_data;
+  logic gnt_n_credit;
+  logic gnt_s_credit;
+  logic test_mode;
+  logic scan_en;
+  logic [1:0] scan_in;
+  wire [15:0] req_deq;
+  wire gnt_n_valid;
+  wire [27:0] gnt_n_data;
+  wire gnt_s_valid;
+  wire [27:0] gnt_s_data;
+  wire init_done;
+  wire err_release;
+  wire err_invalid;
+  wire err_parity;
+  wire [1:0] scan_out;
+
+  tsu_bank dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_valid    (req_valid),
+    .req_data     (req_data),
+    .req_deq      (req_deq),
+    .gnt_n_valid  (gnt_n_valid),
+    .gnt_n_data   (gnt_n_data),
+    .gnt_n_credit (gnt_n_credit),
+    .gnt_s_valid  (gnt_s_valid),
+    .gnt_s_data   (gnt_s_data),
+    .gnt_s_credit (gnt_s_credit),
+    .init_done    (init_done),
+    .err_release  (err_release),
+    .err_invalid  (err_invalid),
+    .err_parity   (err_parity),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run control
+  string test_name;
+  int seed;
+  bit trace;
+  int errors;
+  bit finished;
+  int max_cycles;
+  int cycle;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Requests of each engine, first in the bench (stimulus) and then in the
+  // bank until req_deq (in_bank)
+  typedef struct {
+    bit [1:0] op;
+    int context_id;
+    int lock;
+    bit [15:0] tag;
+    int not_before;
+    int sampled;
+  } lane_item_t;
+
+  typedef struct {
+    tsu_bank_grant_t grant;
+    int issued;
+  } expected_grant_t;
+
+  tsu_lock_table model;
+  lane_item_t stimulus[ENGINES][$];
+  lane_item_t in_bank[ENGINES][$];
+  expected_grant_t expected_grants[2][$];
+  int expected_release[$];
+  int expected_invalid[$];
+  int send_percent;
+
+  // Grant merge model of each end. A credit driven at edge j can first be
+  // used for a grant seen at edge j + 2, so returns pass two stages before
+  // they count.
+  int passed_over[ENGINES];
+  int passed_over_most;
+  int merge_fill[2];
+  int bank_credits[2];
+  bit credit_stage1[2];
+  bit credit_stage2[2];
+  bit withhold[2];
+  int drain_percent[2];
+
+  // Reset tracking
+  bit checking;
+  bit garbage;
+  bit reset_acted;
+  int low_edges;
+  int since_reset;
+  bit quiet_reference_valid;
+  logic [27:0] quiet_n_data;
+  logic [27:0] quiet_s_data;
+  bit init_seen;
+  int init_cycle;
+  bit init_missing_reported;
+
+  // Answers seen by each context, for the traffic agents
+  bit answer_seen[CONTEXTS];
+  bit [2:0] answer_kind[CONTEXTS];
+
+  // Statistics and coverage
+  int issued_ops;
+  int grants_seen;
+  int release_errors_seen;
+  int invalid_errors_seen;
+  int latency_min;
+  int latency_max;
+  int last_issue[int];
+  tsu_lock_outcome_e last_outcome[int];
+  int behind_handoff[4];
+  int pair_distance[4];
+  int hot_lock;
+  int hot_sampled[$];
+  int hot_issued[$];
+  bit [15:0] next_tag;
+
+  function automatic bit [15:0] new_tag();
+    next_tag = next_tag + 16'd1;
+    return next_tag;
+  endfunction
+
+  function automatic int context_of(int engine, int thread);
+    return tsu_hash::context_id(engine, thread);
+  endfunction
+
+  function automatic void clear_bench();
+    model.reset();
+    foreach (stimulus[e]) begin
+      stimulus[e].delete();
+      in_bank[e].delete();
+      passed_over[e] = 0;
+    end
+    foreach (expected_grants[i])
+      expected_grants[i].delete();
+    expected_release.delete();
+    expected_invalid.delete();
+    foreach (merge_fill[i]) begin
+      merge_fill[i] = 0;
+      bank_credits[i] = MERGE_CREDITS;
+      credit_stage1[i] = 0;
+      credit_stage2[i] = 0;
+    end
+    foreach (answer_seen[c])
+      answer_seen[c] = 0;
+    last_issue.delete();
+    last_outcome.delete();
+    init_seen = 0;
+    init_missing_reported = 0;
+  endfunction
+
+  // Issue of one request. req_deq shows the bank's issue order, so the
+  // model takes every operation in that order and the waiter order is
+  // checked exactly here.
+  function automatic void issue(int engine);
+    lane_item_t item;
+    tsu_lock_result_t result;
+    expected_grant_t expected;
+    int partner;
+    int distance;
+    if (in_bank[engine].size() == 0) begin
+      fail($sformatf("req_deq[%0d] with no request of engine %0d in the bank", engine, engine));
+      return;
+    end
+    item = in_bank[engine].pop_front();
+    issued_ops++;
+
+    // Fairness among the queue heads
+    passed_over[engine] = 0;
+    foreach (in_bank[e])
+      if (e != engine && in_bank[e].size() > 0) begin
+        passed_over[e]++;
+        if (passed_over[e] > passed_over_most)
+          passed_over_most = passed_over[e];
+        if (passed_over[e] == PASSED_OVER_MAX)
+          fail($sformatf("engine %0d passed over by %0d issues", e, PASSED_OVER_MAX));
+      end
+
+    result = model.apply(0, item.lock, item.context_id, item.op, item.tag);
+    if (trace)
+      $display("TRACE cycle %0d issue engine %0d context %0d op %0d lock %0d tag %h sampled %0d: %s",
+               cycle, engine, item.context_id, item.op, item.lock, item.tag, item.sampled,
+               result.outcome.name());
+
+    // Distances behind a handoff and to the other lock of the memory word
+    if (item.op == LANE_RELEASE && last_issue.exists(item.lock) &&
+        last_outcome[item.lock] == LOCK_HANDOFF) begin
+      distance = cycle - last_issue[item.lock];
+      if (distance >= 1 && distance <= 3)
+        behind_handoff[distance[1:0]]++;
+    end
+    partner = item.lock ^ 1;
+    if (last_issue.exists(partner)) begin
+      distance = cycle - last_issue[partner];
+      if (distance >= 1 && distance <= 3)
+        pair_distance[distance[1:0]]++;
+    end
+    last_issue[item.lock] = cycle;
+    last_outcome[item.lock] = result.outcome;
+
+    if (item.lock == hot_lock) begin
+      hot_sampled.push_back(item.sampled);
+      hot_issued.push_back(cycle);
+    end
+
+    case (result.outcome)
+      LOCK_UNDEFINED: fail($sformatf("bench sent an acquire by context %0d, which already waits",
+                                     item.context_id));
+      LOCK_RELEASE_ERROR: expected_release.push_back(cycle);
+      LOCK_INVALID: expected_invalid.push_back(cycle);
+      default: ;
+    endcase
+    if (result.answer) begin
+      expected.grant = tsu_lock_table::bank_grant(result);
+      expected.issued = cycle;
+      if (tsu_hash::is_north(tsu_hash::engine_of(result.context_id)))
+        expected_grants[NORTH].push_back(expected);
+      else
+        expected_grants[SOUTH].push_back(expected);
+    end
+  endfunction
+
+  // One grant at an end
+  function automatic void take_grant(int side, logic [27:0] data);
+    expected_grant_t expected;
+    tsu_bank_grant_t grant;
+    string name;
+    int context_index;
+    int latency;
+    name = side == NORTH ? "north" : "south";
+    if ($isunknown(data)) begin
+      fail($sformatf("%s grant data unknown: %h", name, data));
+      return;
+    end
+    grant = data;
+    grants_seen++;
+    if (trace)
+      $display("TRACE cycle %0d grant %s engine %0d thread %0d kind %0d tag %h", cycle, name,
+               grant.engine, grant.thread, grant.kind, grant.tag);
+    if (bank_credits[side] == 0)
+      fail($sformatf("%s grant %h sent with no credit", name, data));
+    else
+      bank_credits[side]--;
+    merge_fill[side]++;
+    if ((side == NORTH) != tsu_hash::is_north(int'(grant.engine)))
+      fail($sformatf("grant for engine %0d at the %s end", grant.engine, name));
+    if (expected_grants[side].size() == 0) begin
+      fail($sformatf("%s grant %h (engine %0d thread %0d kind %0d tag %h) with none owed",
+                     name, data, grant.engine, grant.thread, grant.kind, grant.tag));
+      return;
+    end
+    expected = expected_grants[side].pop_front();
+    if (grant != expected.grant)
+      fail($sformatf("%s grant engine %0d thread %0d kind %0d tag %h, expected engine %0d thread %0d kind %0d tag %h",
+                     name, grant.engine, grant.thread, grant.kind, grant.tag,
+                     expected.grant.engine, expected.grant.thread, expected.grant.kind,
+                     expected.grant.tag));
+    latency = cycle - expected.issued;
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+    context_index = context_of(int'(expected.grant.engine), int'(expected.grant.thread));
+    answer_seen[context_index] = 1;
+    answer_kind[context_index] = expected.grant.kind;
+  endfunction
+
+  // One err_ output against the issued errors. The pulses carry no
+  // identity, so they are matched in issue order within ERR_LATENCY_MAX.
+  function automatic void take_error(logic pulse, string name, ref int pending[$],
+                                     ref int count);
+    if (pulse) begin
+      count++;
+      if (pending.size() == 0)
+        fail($sformatf("%s pulse with no such error issued", name));
+      else
+        void'(pending.pop_front());
+    end
+    if (pending.size() > 0 && cycle - pending[0] > ERR_LATENCY_MAX) begin
+      fail($sformatf("%s missing %0d cycles after its operation", name, cycle - pending[0]));
+      void'(pending.pop_front());
+    end
+  endfunction
+
+  // Outputs of a bank out of reset
+  function automatic void observe();
+    if ($isunknown({req_deq, gnt_n_valid, gnt_s_valid, init_done, err_release, err_invalid,
+                    err_parity})) begin
+      fail("control output unknown");
+      return;
+    end
+
+    // Table clear
+    if (init_done && !init_seen) begin
+      init_seen = 1;
+      init_cycle = since_reset;
+      if (since_reset < BANK_RESET_STAGES + CLEAR_CYCLES ||
+          since_reset > BANK_RESET_STAGES + CLEAR_CYCLES + INIT_SLACK)
+        fail($sformatf("init_done rose %0d cycles after reset", since_reset));
+    end else if (!init_done && init_seen) begin
+      fail("init_done fell outside reset");
+      init_seen = 0;
+    end else if (!init_done && !init_missing_reported &&
+                 since_reset > BANK_RESET_STAGES + CLEAR_CYCLES + INIT_SLACK) begin
+      fail("init_done missing after the clear");
+      init_missing_reported = 1;
+    end
+
+    // Issue order
+    if ($countones(req_deq) > 1)
+      fail($sformatf("req_deq %b issues more than one request in a cycle", req_deq));
+    if (req_deq != 0 && !init_seen)
+      fail("request issued before init_done");
+    for (int e = 0; e < ENGINES; e++)
+      if (req_deq[e])
+        issue(e);
+
+    // Errors and grants
+    take_error(err_release, "err_release", expected_release, release_errors_seen);
+    take_error(err_invalid, "err_invalid", expected_invalid, invalid_errors_seen);
+    if (err_parity)
+      fail("err_parity with no parity fault");
+    credit_in();
+    if (gnt_n_valid)
+      take_grant(NORTH, gnt_n_data);
+    if (gnt_s_valid)
+      take_grant(SOUTH, gnt_s_data);
+  endfunction
+
+  function automatic void credit_in();
+    foreach (bank_credits[i]) begin
+      if (credit_stage2[i])
+        bank_credits[i]++;
+      credit_stage2[i] = credit_stage1[i];
+      credit_stage1[i] = 0;
+    end
+  endfunction
+
+  // Outputs held in reset. Grant data need not be reset, so we only check
+  // that it holds still.
+  function automatic void check_quiet();
+    if ({req_deq, gnt_n_valid, gnt_s_valid, init_done, err_release, err_invalid,
+         err_parity} !== '0)
+      fail($sformatf("output moved in reset: req_deq %b gnt %b%b init_done %b err %b%b%b",
+                     req_deq, gnt_n_valid, gnt_s_valid, init_done, err_release, err_invalid,
+                     err_parity));
+    if (!quiet_reference_valid) begin
+      quiet_reference_valid = 1;
+      quiet_n_data = gnt_n_data;
+      quiet_s_data = gnt_s_data;
+    end else if (gnt_n_data !== quiet_n_data || gnt_s_data !== quiet_s_data) begin
+      fail("grant data moved in reset");
+      quiet_n_data = gnt_n_data;
+      quiet_s_data = gnt_s_data;
+    end
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    return $urandom();
+  endfunction
+
+  // Inputs for the next edge
+  function automatic void drive();
+    logic [15:0] valid_next;
+    logic [16*33-1:0] data_next;
+    bit credit_next[2];
+    lane_item_t item;
+    tsu_lane_t lane;
+
+    for (int i = 0; i < 17; i++)
+      data_next[32*i +: 32] = random_word();
+    valid_next = '0;
+    credit_next[NORTH] = 0;
+    credit_next[SOUTH] = 0;
+
+    if (garbage) begin
+      valid_next = 16'(random_word());
+      credit_next[NORTH] = random_word() % 4 == 0;
+      credit_next[SOUTH] = random_word() % 4 == 0;
+    end else if (rst_n && since_reset + 1 >= BANK_RESET_STAGES) begin
+
+      // Requests, only into a free queue entry
+      for (int e = 0; e < ENGINES; e++) begin
+        if (stimulus[e].size() == 0 || in_bank[e].size() >= QUEUE_DEPTH)
+          continue;
+        if (stimulus[e][0].not_before > cycle + 1)
+          continue;
+        if ($urandom_range(99) >= send_percent)
+          continue;
+        item = stimulus[e].pop_front();
+        item.sampled = cycle + 1;
+        if (in_bank[e].size() == 0)
+          passed_over[e] = 0;
+        in_bank[e].push_back(item);
+        lane.op = item.op;
+        lane.thread = 5'(tsu_hash::thread_of(item.context_id));
+        lane.lock = 10'(item.lock);
+        lane.tag = item.tag;
+        valid_next[e] = 1'b1;
+        data_next[33*e +: 33] = lane;
+      end
+
+      // Merge drains and returns credits
+      foreach (merge_fill[i]) begin
+        if (merge_fill[i] > 0 && !withhold[i] && $urandom_range(99) < drain_percent[i]) begin
+          merge_fill[i]--;
+          credit_next[i] = 1;
+          credit_stage1[i] = 1;
+        end
+      end
+    end
+
+    req_valid <= valid_next;
+    req_data <= data_next;
+    gnt_n_credit <= credit_next[NORTH];
+    gnt_s_credit <= credit_next[SOUTH];
+  endfunction
+
+  // Checks and inputs at every rising edge
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      low_edges++;
+      since_reset = -1;
+      if (low_edges >= BANK_RESET_STAGES + 1)
+        reset_acted = 1;
+    end else begin
+      since_reset++;
+      low_edges = 0;
+    end
+
+    if (checking) begin
+      if (!rst_n && low_edges >= BANK_RESET_STAGES + 2)
+        check_quiet();
+      else if (rst_n && reset_acted && since_reset <= BANK_RESET_STAGES)
+        check_quiet();
+      else if (rst_n && reset_acted)
+        observe();
+    end
+    if (rst_n && since_reset > BANK_RESET_STAGES)
+      quiet_reference_valid = 0;
+
+    if (errors >= ERROR_LIMIT || cycle > max_cycles) begin
+      if (cycle > max_cycles)
+        fail($sformatf("watchdog: %0d cycles", max_cycles));
+      finish_run();
+    end
+    drive();
+  end
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    $display("SUMMARY test %s seed %0d: %0d cycles, %0d operations, %0d grants, %0d err_release, %0d err_invalid",
+             test_name, seed, cycle, issued_ops, grants_seen, release_errors_seen,
+             invalid_errors_seen);
+    if (grants_seen > 0)
+      $display("SUMMARY issue to grant %0d to %0d cycles, init_done %0d cycles after reset, a queue head passed over at most %0d times",
+               latency_min, latency_max, init_cycle, passed_over_most);
+    finished = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  // Test sequencing at falling edges
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  function automatic void send(int context_index, bit [1:0] op, int lock, bit [15:0] tag,
+                               int not_before);
+    lane_item_t item;
+    item.op = op;
+    item.context_id = context_index;
+    item.lock = lock;
+    item.tag = tag;
+    item.not_before = not_before;
+    item.sampled = -1;
+    stimulus[tsu_hash::engine_of(context_index)].push_back(item);
+  endfunction
+
+  function automatic void acquire(int context_index, int lock);
+    send(context_index, LANE_ACQUIRE, lock, new_tag(), 0);
+  endfunction
+
+  function automatic void release_lock(int context_index, int lock);
+    send(context_index, LANE_RELEASE, lock, new_tag(), 0);
+  endfunction
+
+  function automatic bit idle();
+    foreach (stimulus[e])
+      if (stimulus[e].size() > 0 || in_bank[e].size() > 0)
+        return 0;
+    foreach (expected_grants[i])
+      if (expected_grants[i].size() > 0)
+        return 0;
+    return expected_release.size() == 0 && expected_invalid.size() == 0;
+  endfunction
+
+  task automatic wait_quiet(int timeout);
+    int waited;
+    int calm;
+    waited = 0;
+    calm = 0;
+    while (calm < SETTLE_CYCLES) begin
+      @(negedge clk);
+      waited++;
+      calm = idle() ? calm + 1 : 0;
+      if (waited > timeout) begin
+        fail($sformatf("bank did not settle in %0d cycles", timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reset_bank(int length);
+    @(negedge clk);
+
+    // A reset loses what is in flight, but not a grant owed for long
+    foreach (expected_grants[i])
+      if (!withhold[i] && expected_grants[i].size() > 0 &&
+          cycle - expected_grants[i][0].issued > GRANT_WAIT_MAX)
+        fail($sformatf("grant for engine %0d owed since cycle %0d is missing at reset",
+                       expected_grants[i][0].grant.engine, expected_grants[i][0].issued));
+    rst_n = 1'b0;
+    clear_bench();
+    wait_cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_init();
+    int waited;
+    waited = 0;
+    while (!init_seen && waited < BANK_RESET_STAGES + CLEAR_CYCLES + 4 * INIT_SLACK) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Releases every lock the model holds, owner by owner, until all are free
+  task automatic free_all_locks();
+    int ids[$];
+    int lock;
+    int owner;
+    for (int round = 0; round < CONTEXTS + 2; round++) begin
+      model.busy_locks(ids);
+      if (ids.size() == 0)
+        return;
+      foreach (ids[i]) begin
+        lock = ids[i] % LOCKS;
+        owner = model.owner(0, lock);
+        repeat (model.holds(0, lock))
+          release_lock(owner, lock);
+      end
+      wait_quiet(4000);
+    end
+    fail("locks still held after the final releases");
+  endtask
+
+  // Traffic agents: a context acquires, waits for its answer, holds and
+  // releases. It takes new locks in increasing lock order only, so the
+  // traffic cannot deadlock, and sends nothing while it waits.
+  int agent_count;
+  int agent_context[CONTEXTS];
+  bit agent_waiting[CONTEXTS];
+  int agent_lock[CONTEXTS];
+  int agent_due[CONTEXTS];
+  int agent_rounds[CONTEXTS];
+  int agent_held[CONTEXTS][$];
+  int agent_locks[$];
+  int agent_threads;
+  int hold_max;
+  int think_max;
+  int round_limit;
+  int alias_percent;
+  int fifth_percent;
+  int bogus_percent;
+  int invalid_percent;
+  int release_percent;
+  bit agents_stop;
+
+  function automatic void agents_setup(int count);
+    int order[CONTEXTS];
+    int pick;
+    int swap;
+    foreach (order[c])
+      order[c] = c;
+    for (int c = CONTEXTS - 1; c > 0; c--) begin
+      pick = $urandom_range(c);
+      swap = order[c];
+      order[c] = order[pick];
+      order[pick] = swap;
+    end
+    agent_count = 0;
+    foreach (order[i]) begin
+      if (agent_count == count || tsu_hash::thread_of(order[i]) >= agent_threads)
+        continue;
+      agent_context[agent_count] = order[i];
+      agent_waiting[order[i]] = 0;
+      agent_due[order[i]] = cycle + 1;
+      agent_rounds[order[i]] = 0;
+      agent_held[order[i]].delete();
+      agent_count++;
+    end
+    agents_stop = 0;
+  endfunction
+
+  function automatic void agents_clear();
+    for (int i = 0; i < agent_count; i++) begin
+      agent_waiting[agent_context[i]] = 0;
+      agent_held[agent_context[i]].delete();
+      agent_due[agent_context[i]] = cycle + 1;
+    end
+  endfunction
+
+  function automatic int held_count(int context_index, int lock);
+    int count;
+    count = 0;
+    for (int i = 0; i < agent_held[context_index].size(); i++)
+      if (agent_held[context_index][i] == lock)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void agent_release(int context_index);
+    int pick;
+    int lock;
+    pick = $urandom_range(agent_held[context_index].size() - 1);
+    lock = agent_held[context_index][pick];
+    agent_held[context_index].delete(pick);
+    release_lock(context_index, lock);
+  endfunction
+
+  function automatic void agent_acquire(int context_index, int lock);
+    answer_seen[context_index] = 0;
+    agent_waiting[context_index] = 1;
+    agent_lock[context_index] = lock;
+    agent_rounds[context_index]++;
+    acquire(context_index, lock);
+  endfunction
+
+  function automatic void agent_step(int context_index);
+    int highest;
+    int candidates[$];
+    int lock;
+    int roll;
+
+    // Answer of the outstanding acquire
+    if (agent_waiting[context_index]) begin
+      if (!answer_seen[context_index])
+        return;
+      answer_seen[context_index] = 0;
+      agent_waiting[context_index] = 0;
+      if (answer_kind[context_index] == KIND_GRANT)
+        agent_held[context_index].push_back(agent_lock[context_index]);
+      agent_due[context_index] = cycle + $urandom_range(hold_max);
+      return;
+    end
+    if (cycle < agent_due[context_index])
+      return;
+    agent_due[context_index] = cycle + 1 + $urandom_range(think_max);
+
+    if (agents_stop) begin
+      if (agent_held[context_index].size() > 0)
+        agent_release(context_index);
+      return;
+    end
+
+    roll = $urandom_range(99);
+    if (agent_held[context_index].size() > 0 && roll < release_percent) begin
+      agent_release(context_index);
+      return;
+    end
+    roll = $urandom_range(99);
+
+    // Another hold on a held lock, as an aliasing key gives
+    if (agent_held[context_index].size() > 0 && roll < alias_percent) begin
+      lock = agent_held[context_index][$urandom_range(agent_held[context_index].size() - 1)];
+      if (held_count(context_index, lock) < MAX_HOLDS || $urandom_range(99) < fifth_percent)
+        agent_acquire(context_index, lock);
+      else
+        agent_release(context_index);
+      return;
+    end
+    roll -= alias_percent;
+
+    // Release of a lock it does not hold, and invalid operations
+    if (roll >= 0 && roll < bogus_percent) begin
+      lock = agent_locks[$urandom_range(agent_locks.size() - 1)];
+      if (held_count(context_index, lock) == 0)
+        release_lock(context_index, lock);
+      return;
+    end
+    roll -= bogus_percent;
+    if (roll >= 0 && roll < invalid_percent) begin
+      lock = agent_locks[$urandom_range(agent_locks.size() - 1)];
+      send(context_index, 2'(2 + $urandom_range(1)), lock, new_tag(), 0);
+      return;
+    end
+
+    // A new lock above every held one
+    if (round_limit > 0 && agent_rounds[context_index] >= round_limit) begin
+      if (agent_held[context_index].size() > 0)
+        agent_release(context_index);
+      return;
+    end
+    highest = -1;
+    for (int i = 0; i < agent_held[context_index].size(); i++)
+      if (agent_held[context_index][i] > highest)
+        highest = agent_held[context_index][i];
+    foreach (agent_locks[i])
+      if (agent_locks[i] > highest)
+        candidates.push_back(agent_locks[i]);
+    if (candidates.size() > 0)
+      agent_acquire(context_index, candidates[$urandom_range(candidates.size() - 1)]);
+    else if (agent_held[context_index].size() > 0)
+      agent_release(context_index);
+  endfunction
+
+  function automatic bit agents_done();
+    for (int i = 0; i < agent_count; i++)
+      if (agent_waiting[agent_context[i]] || agent_held[agent_context[i]].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic run_agents(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      for (int i = 0; i < agent_count; i++)
+        agent_step(agent_context[i]);
+    end
+  endtask
+
+  task automatic stop_agents(int timeout);
+    int waited;
+    agents_stop = 1;
+    waited = 0;
+    while (!agents_done()) begin
+      @(negedge clk);
+      for (int i = 0; i < agent_count; i++)
+        agent_step(agent_context[i]);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("agents still busy %0d cycles after the stop", timeout));
+        return;
+      end
+    end
+    wait_quiet(4000);
+  endtask
+
+  function automatic void agents_defaults();
+    hold_max = 8;
+    think_max = 20;
+    round_limit = 0;
+    alias_percent = 0;
+    fifth_percent = 0;
+    bogus_percent = 0;
+    invalid_percent = 0;
+    release_percent = 50;
+    agent_threads = THREADS;
+    agent_locks.delete();
+  endfunction
+
+  // The hot_lock run puts every context on one lock. Its figure counts the
+  // issues on the lock over the cycles in which one of its requests waits
+  // in the bank and could issue. A request counts from its sampling edge
+  // plus the shortest sample-to-issue time of the run until its own issue.
+  task automatic test_hot_lock();
+    int shortest;
+    int first;
+    int last;
+    int waiting_cycles;
+    bit busy[];
+
+    hot_lock = 777;
+    agents_defaults();
+    agent_locks.push_back(hot_lock);
+    hold_max = 3;
+    think_max = 2;
+    release_percent = 100;
+    round_limit = 3;
+    agents_setup(CONTEXTS);
+    run_agents(9000);
+    stop_agents(20000);
+    free_all_locks();
+
+    shortest = 32'h4000_0000;
+    first = 32'h4000_0000;
+    last = 0;
+    foreach (hot_issued[i]) begin
+      if (hot_issued[i] - hot_sampled[i] < shortest)
+        shortest = hot_issued[i] - hot_sampled[i];
+      if (hot_sampled[i] < first)
+        first = hot_sampled[i];
+      if (hot_issued[i] > last)
+        last = hot_issued[i];
+    end
+    if (hot_issued.size() == 0) begin
+      fail("no operation issued on the hot lock");
+      return;
+    end
+    busy = new[last - first + 1];
+    foreach (hot_issued[i])
+      for (int t = hot_sampled[i] + shortest; t <= hot_issued[i]; t++)
+        busy[t - first] = 1;
+    waiting_cycles = 0;
+    foreach (busy[t])
+      waiting_cycles += int'(busy[t]);
+    $display("SUMMARY hot lock: %0d operations in %0d waiting cycles, sample to issue at least %0d",
+             hot_issued.size(), waiting_cycles, shortest);
+    $display("FIGURE hot_lock_ops_per_kcycle %0d", hot_issued.size() * 1000 / waiting_cycles);
+  endtask
+
+  // The new owner releases right behind the release that handed it the
+  // lock, at issue distances 0 to 3, from one engine and from two.
+  task automatic test_release_behind_release();
+    int lock;
+    int chain[$];
+    int engine_a;
+    int engine_b;
+    int start;
+
+    lock = 40;
+    for (int variant = 0; variant < 48; variant++) begin
+      int distance;
+      int length;
+      bit one_engine;
+      distance = variant % 4;
+      one_engine = (variant / 4) % 2 == 1;
+      length = 2 + (variant / 8) % 4;
+      lock = (lock + 37) % LOCKS;
+      engine_a = $urandom_range(ENGINES - 1);
+      engine_b = one_engine ? engine_a : (engine_a + 1 + $urandom_range(ENGINES - 2)) % ENGINES;
+
+      // Owner and waiters in order, from one engine so their order is fixed
+      chain.delete();
+      for (int i = 0; i < length + 1; i++)
+        chain.push_back(context_of(i % 2 == 0 ? engine_a : engine_b, (variant + i) % 24));
+      for (int i = 0; i < chain.size(); i++) begin
+        acquire(chain[i], lock);
+        wait_quiet(400);
+      end
+
+      // Releases down the chain at the chosen distance
+      start = cycle + 2;
+      for (int i = 0; i < chain.size(); i++)
+        send(chain[i], LANE_RELEASE, lock, new_tag(), start + distance * i);
+      if (variant % 3 == 0)
+        send(chain[0], LANE_RELEASE, lock, new_tag(), start + distance * chain.size());
+      if (variant % 3 == 1)
+        send(context_of(engine_b, 30), LANE_ACQUIRE, lock, new_tag(), start + distance);
+      wait_quiet(1000);
+      free_all_locks();
+    end
+
+    // A non-owner and the old owner right behind a handoff
+    for (int distance = 0; distance < 4; distance++) begin
+      int a;
+      int b;
+      int c;
+      lock = 900 + distance;
+      a = context_of(2, 1);
+      b = context_of(2, 2);
+      c = context_of(11, 3);
+      acquire(a, lock);
+      wait_quiet(400);
+      acquire(b, lock);
+      acquire(c, lock);
+      wait_quiet(400);
+      start = cycle + 2;
+      send(a, LANE_RELEASE, lock, new_tag(), start);
+      send(c, LANE_RELEASE, lock, new_tag(), start + distance);
+      send(a, LANE_RELEASE, lock, new_tag(), start + distance);
+      send(b, LANE_RELEASE, lock, new_tag(), start + distance + 1);
+      wait_quiet(400);
+      free_all_locks();
+    end
+
+    // Count-down release right behind a handoff, and handoff behind count-down
+    for (int distance = 1; distance < 4; distance++) begin
+      int a;
+      int b;
+      lock = 950 + distance;
+      a = context_of(13, 4);
+      b = context_of(5, 6);
+      acquire(a, lock);
+      acquire(a, lock);
+      wait_quiet(400);
+      acquire(b, lock);
+      wait_quiet(400);
+      start = cycle + 2;
+      send(a, LANE_RELEASE, lock, new_tag(), start);
+      send(a, LANE_RELEASE, lock, new_tag(), start + distance);
+      send(b, LANE_RELEASE, lock, new_tag(), start + 2 * distance);
+      wait_quiet(400);
+      free_all_locks();
+    end
+
+    for (int d = 1; d < 4; d++)
+      if (behind_handoff[d] == 0)
+        fail($sformatf("no release issued %0d cycles behind a handoff", d));
+    $display("SUMMARY releases behind a handoff at distance 1, 2, 3: %0d %0d %0d",
+             behind_handoff[1], behind_handoff[2], behind_handoff[3]);
+  endtask
+
+  // Each lock of a memory word (2k and 2k + 1) gets one operation, at issue
+  // distances 1 to 3, for every pair of the ten operation kinds.
+  localparam int KINDS = 10;
+
+  // Lock state for an operation kind, then the operation itself
+  function automatic void pair_setup(int kind, int lock, int engine);
+    int owner;
+    int waiter;
+    owner = context_of(engine, 0);
+    waiter = context_of(engine, 1);
+    case (kind)
+      1, 3, 6, 8: acquire(owner, lock);
+      2: repeat (MAX_HOLDS) acquire(owner, lock);
+      4: repeat (2) acquire(owner, lock);
+      5: begin
+        acquire(owner, lock);
+        acquire(waiter, lock);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void pair_operation(int kind, int lock, int engine, int when);
+    int owner;
+    int other;
+    owner = context_of(engine, 0);
+    other = context_of(engine, 2);
+    case (kind)
+      0: send(other, LANE_ACQUIRE, lock, new_tag(), when);
+      1, 2: send(owner, LANE_ACQUIRE, lock, new_tag(), when);
+      3: send(other, LANE_ACQUIRE, lock, new_tag(), when);
+      4, 5, 6: send(owner, LANE_RELEASE, lock, new_tag(), when);
+      7, 8: send(other, LANE_RELEASE, lock, new_tag(), when);
+      default: send(other, 2'(2 + when % 2), lock, new_tag(), when);
+    endcase
+  endfunction
+
+  task automatic test_word_pairs();
+    int scenario;
+    int word;
+    int first_lock;
+    int second_lock;
+    int engine_x;
+    int engine_y;
+    int start;
+    scenario = 0;
+    for (int distance = 1; distance < 4; distance++)
+      for (int kind_x = 0; kind_x < KINDS; kind_x++)
+        for (int kind_y = 0; kind_y < KINDS; kind_y++) begin
+          word = (scenario * 7) % (LOCKS / 2);
+          first_lock = 2 * word + scenario % 2;
+          second_lock = first_lock ^ 1;
+          engine_x = scenario % ENGINES;
+          engine_y = (engine_x + 1 + scenario % (ENGINES - 1)) % ENGINES;
+          pair_setup(kind_x, first_lock, engine_x);
+          pair_setup(kind_y, second_lock, engine_y);
+          wait_quiet(400);
+          start = cycle + 2;
+          pair_operation(kind_x, first_lock, engine_x, start);
+          pair_operation(kind_y, second_lock, engine_y, start + distance);
+          wait_quiet(400);
+          free_all_locks();
+          scenario++;
+        end
+    for (int d = 1; d < 4; d++)
+      if (pair_distance[d] == 0)
+        fail($sformatf("no word pair issued %0d cycles apart", d));
+    $display("SUMMARY word pairs at distance 1, 2, 3: %0d %0d %0d",
+             pair_distance[1], pair_distance[2], pair_distance[3]);
+  endtask
+
+  // Holds up to four, a fifth that fails, and a lock that moves on only
+  // after its last release
+  task automatic test_nesting();
+    int lock;
+    int c;
+    int w;
+    int v;
+    lock = 300;
+    c = context_of(3, 4);
+    w = context_of(12, 9);
+    v = context_of(3, 5);
+
+    // Four holds, fifth and sixth fail
+    repeat (MAX_HOLDS + 1)
+      acquire(c, lock);
+    wait_quiet(400);
+    acquire(w, lock);
+    acquire(c, lock);
+    wait_quiet(400);
+
+    // Three releases keep it, the fourth hands it on
+    repeat (MAX_HOLDS - 1)
+      release_lock(c, lock);
+    wait_quiet(400);
+    release_lock(c, lock);
+    wait_quiet(400);
+
+    // Holds start again at one after a handoff
+    repeat (MAX_HOLDS)
+      acquire(w, lock);
+    acquire(v, lock);
+    wait_quiet(400);
+    repeat (MAX_HOLDS)
+      release_lock(w, lock);
+    wait_quiet(400);
+    release_lock(v, lock);
+    wait_quiet(400);
+
+    // Nested over several locks, and holds on the word's other lock
+    acquire(c, 301);
+    acquire(c, 301);
+    acquire(c, 302);
+    acquire(c, 303);
+    acquire(c, 303);
+    acquire(c, 303);
+    wait_quiet(400);
+    acquire(w, 301);
+    acquire(v, 303);
+    wait_quiet(400);
+    release_lock(c, 303);
+    release_lock(c, 301);
+    release_lock(c, 302);
+    release_lock(c, 303);
+    release_lock(c, 301);
+    release_lock(c, 303);
+    wait_quiet(400);
+    free_all_locks();
+
+    // Random holds by a few contexts on two locks
+    agents_defaults();
+    agent_locks.push_back(310);
+    agent_locks.push_back(311);
+    alias_percent = 60;
+    fifth_percent = 30;
+    release_percent = 35;
+    hold_max = 6;
+    think_max = 6;
+    agents_setup(12);
+    run_agents(3000);
+    stop_agents(4000);
+    free_all_locks();
+  endtask
+
+  // Bad releases and invalid operations, which change nothing
+  task automatic test_errors();
+    int a;
+    int b;
+    int w;
+    a = context_of(1, 2);
+    b = context_of(9, 3);
+    w = context_of(2, 3);
+
+    // Release of a free lock
+    release_lock(context_of(0, 1), 400);
+    wait_quiet(400);
+
+    // Releases by a non-owner and by a waiter
+    acquire(a, 401);
+    wait_quiet(400);
+    release_lock(b, 401);
+    acquire(w, 401);
+    wait_quiet(400);
+    release_lock(b, 401);
+    release_lock(w, 401);
+    wait_quiet(400);
+    release_lock(a, 401);
+    release_lock(a, 401);
+    wait_quiet(400);
+    release_lock(w, 401);
+    wait_quiet(400);
+
+    // Invalid operations on a free lock, a held one and one with waiters
+    send(a, LANE_INVALID_2, 402, new_tag(), 0);
+    send(a, LANE_INVALID_3, 402, new_tag(), 0);
+    wait_quiet(400);
+    acquire(a, 402);
+    wait_quiet(400);
+    send(b, LANE_INVALID_2, 402, new_tag(), 0);
+    send(a, LANE_INVALID_3, 402, new_tag(), 0);
+    acquire(w, 402);
+    wait_quiet(400);
+    send(w, LANE_INVALID_3, 402, new_tag(), 0);
+    send(a, LANE_INVALID_2, 402, new_tag(), 0);
+    wait_quiet(400);
+    release_lock(a, 402);
+    wait_quiet(400);
+    release_lock(w, 402);
+    wait_quiet(400);
+
+    // Errors from every engine at once, back to back
+    for (int e = 0; e < ENGINES; e++) begin
+      release_lock(context_of(e, 7), 410 + e);
+      send(context_of(e, 7), LANE_INVALID_2, 410 + e, new_tag(), 0);
+      send(context_of(e, 8), LANE_INVALID_3, 410, new_tag(), 0);
+      release_lock(context_of(e, 8), 410);
+    end
+    wait_quiet(1000);
+
+    // Errors between the releases of a handoff chain
+    for (int t = 0; t < 6; t++)
+      acquire(context_of(t * 3 % ENGINES, t), 420);
+    wait_quiet(400);
+    for (int t = 0; t < 6; t++) begin
+      release_lock(context_of(t * 3 % ENGINES, t), 420);
+      send(context_of(15 - t, 20), 2'(2 + t % 2), 420, new_tag(), 0);
+      release_lock(context_of(15 - t, 21), 420);
+    end
+    wait_quiet(1000);
+    free_all_locks();
+
+    // Random traffic with many bad operations
+    agents_defaults();
+    agent_locks.push_back(430);
+    agent_locks.push_back(431);
+    agent_locks.push_back(432);
+    bogus_percent = 25;
+    invalid_percent = 25;
+    agents_setup(64);
+    run_agents(3000);
+    stop_agents(4000);
+    free_all_locks();
+  endtask
+
+  // Grant credits withheld at each end, at both, and at random
+  task automatic test_backpressure();
+    agents_defaults();
+    agent_locks.push_back(20);
+    agent_locks.push_back(21);
+    agent_locks.push_back(22);
+    agent_locks.push_back(100);
+    agent_locks.push_back(555);
+    alias_percent = 10;
+    hold_max = 4;
+    think_max = 10;
+    agents_setup(256);
+    run_agents(800);
+    withhold[NORTH] = 1;
+    run_agents(2000);
+    withhold[NORTH] = 0;
+    run_agents(600);
+    withhold[SOUTH] = 1;
+    run_agents(2000);
+    withhold[SOUTH] = 0;
+    run_agents(600);
+    withhold[NORTH] = 1;
+    withhold[SOUTH] = 1;
+    run_agents(1500);
+    withhold[NORTH] = 0;
+    withhold[SOUTH] = 0;
+    drain_percent[NORTH] = 30;
+    drain_percent[SOUTH] = 60;
+    for (int i = 0; i < 60; i++) begin
+      withhold[$urandom_range(1)] = $urandom_range(1) == 1;
+      run_agents(1 + $urandom_range(60));
+    end
+    withhold[NORTH] = 0;
+    withhold[SOUTH] = 0;
+    drain_percent[NORTH] = 100;
+    drain_percent[SOUTH] = 100;
+    stop_agents(20000);
+    free_all_locks();
+  endtask
+
+  // A request on every engine in the first cycle the bank takes after a
+  // reset. Threads 31 take locks 1011 to 1018, and threads 30 all queue on
+  // lock 1010. The agents of the reset run keep off both threads.
+  task automatic first_cycle_requests();
+    for (int e = 0; e < ENGINES; e++) begin
+      send(context_of(e, 31), LANE_ACQUIRE, 1011 + e % 8, new_tag(), 0);
+      send(context_of(e, 30), LANE_ACQUIRE, 1010, new_tag(), 0);
+    end
+  endtask
+
+  task automatic check_first_cycle(int released);
+    // The first request must be sampled in cycle BANK_RESET_STAGES
+    wait_cycles(BANK_RESET_STAGES + 2);
+    foreach (in_bank[e])
+      if (in_bank[e].size() == 0 || in_bank[e][0].sampled != released + BANK_RESET_STAGES)
+        fail($sformatf("engine %0d request not sampled in the first cycle after reset", e));
+  endtask
+
+  // Resets from a random start, at the minimum length, in mid-traffic and
+  // in the clear, each followed by requests in the first cycle the bank
+  // takes
+  task automatic test_reset();
+    int lengths[6];
+    int released;
+    lengths = '{BANK_RESET_STAGES + 1, BANK_RESET_STAGES + 2, 7, BANK_RESET_STAGES + 1, 40, 11};
+
+    // Random start state from random inputs before any reset
+    checking = 0;
+    garbage = 1;
+    rst_n = 1'b1;
+    wait_cycles(400);
+    garbage = 0;
+    checking = 1;
+    reset_bank(BANK_RESET_STAGES + 1);
+    released = cycle + 1;
+    first_cycle_requests();
+    check_first_cycle(released);
+    wait_init();
+    wait_quiet(2000);
+    free_all_locks();
+
+    agents_defaults();
+    agent_locks.push_back(1000);
+    agent_locks.push_back(1001);
+    agent_locks.push_back(1002);
+    alias_percent = 10;
+    bogus_percent = 5;
+    invalid_percent = 5;
+    agent_threads = 30;
+    agents_setup(200);
+    foreach (lengths[i]) begin
+
+      // The fourth reset falls in the clear after the third
+      if (i == 3)
+        run_agents(40 + $urandom_range(60));
+      else
+        run_agents(300 + $urandom_range(900));
+      if (i == 4) begin
+        withhold[NORTH] = 1;
+        run_agents(200);
+      end
+      reset_bank(lengths[i]);
+      withhold[NORTH] = 0;
+      agents_clear();
+      released = cycle + 1;
+      first_cycle_requests();
+      check_first_cycle(released);
+      if (i != 2)
+        wait_init();
+    end
+    wait_init();
+    run_agents(1500);
+    stop_agents(20000);
+    free_all_locks();
+  endtask
+
+  // Long random mixes over a few locks, in three variants chosen by the seed
+  task automatic test_random();
+    int variant;
+    int contexts;
+    int cycles;
+    int base;
+    variant = seed % 3;
+    agents_defaults();
+    base = 2 * $urandom_range(LOCKS / 2 - 8);
+    case (variant)
+      0: begin
+        agent_locks.push_back(base);
+        agent_locks.push_back(base + 1);
+        agent_locks.push_back(base + 5);
+        contexts = CONTEXTS;
+        hold_max = 6;
+        think_max = 30;
+        alias_percent = 10;
+        cycles = 9000;
+      end
+      1: begin
+        for (int i = 0; i < 8; i++)
+          agent_locks.push_back(base + (i < 4 ? i : 2 * i));
+        contexts = 96;
+        alias_percent = 30;
+        fifth_percent = 20;
+        bogus_percent = 5;
+        invalid_percent = 5;
+        drain_percent[NORTH] = 50;
+        drain_percent[SOUTH] = 50;
+        cycles = 9000;
+      end
+      default: begin
+        for (int i = 0; i < 5; i++)
+          agent_locks.push_back(base + i);
+        contexts = 256;
+        hold_max = 12;
+        think_max = 12;
+        alias_percent = 15;
+        fifth_percent = 10;
+        bogus_percent = 8;
+        invalid_percent = 8;
+        send_percent = 60;
+        cycles = 9000;
+      end
+    endcase
+    agents_setup(contexts);
+    for (int chunk = 0; chunk < cycles / 500; chunk++) begin
+      if (variant == 1) begin
+        withhold[NORTH] = $urandom_range(4) == 0;
+        withhold[SOUTH] = $urandom_range(4) == 0;
+      end
+      run_agents(500);
+    end
+    withhold[NORTH] = 0;
+    withhold[SOUTH] = 0;
+    stop_agents(20000);
+    free_all_locks();
+  endtask
+
+  initial begin
+    errors = 0;
+    finished = 0;
+    cycle = 0;
+    foreach (behind_handoff[d]) begin
+      behind_handoff[d] = 0;
+      pair_distance[d] = 0;
+    end
+    issued_ops = 0;
+    passed_over_most = 0;
+    grants_seen = 0;
+    release_errors_seen = 0;
+    invalid_errors_seen = 0;
+    latency_min = 32'h4000_0000;
+    latency_max = 0;
+    init_cycle = -1;
+    hot_lock = -1;
+    next_tag = 16'h1000;
+    max_cycles = 100000;
+    send_percent = 100;
+    foreach (withhold[i]) begin
+      withhold[i] = 0;
+      drain_percent[i] = 100;
+    end
+    model = new();
+    clear_bench();
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    rst_n = 1'b0;
+    req_valid = '0;
+    req_data = '0;
+    gnt_n_credit = 1'b0;
+    gnt_s_credit = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    checking = 1;
+    garbage = 0;
+    reset_acted = 0;
+    low_edges = 0;
+    since_reset = -1;
+    quiet_reference_valid = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "none";
+
+    // Power-up reset, except where the test makes its own start
+    if (test_name != "reset") begin
+      wait_cycles(BANK_RESET_STAGES + 3);
+      rst_n = 1'b1;
+      wait_init();
+    end
+
+    case (test_name)
+      "hot_lock": test_hot_lock();
+      "release_behind_release": test_release_behind_release();
+      "word_pairs": test_word_pairs();
+      "nesting": test_nesting();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet(4000);
+    finish_run();
+  end
+
+endmodule
