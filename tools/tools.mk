@@ -12,3 +12,7 @@ EQUIV = eqcheck
 # without that aim, from the libraries' tables alone.
 PNR_HOOK_FILES = tools/hooks/aim.tcl tools/hooks/views.tcl
 PNR_HOOKS = STAGE_HOOK=tools/hooks/aim.tcl VIEW_HOOK=tools/hooks/views.tcl
+
+# The clock tree stage adds the tree builder's own bounds on skew and slew.
+PNR_TREE_HOOK_FILES = tools/hooks/tree.tcl
+PNR_TREE_HOOKS = TREE_HOOK=tools/hooks/tree.tcl
