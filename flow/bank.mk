@@ -57,3 +57,37 @@ BANK_PIN_MARGIN := 2
 BANK_PLACE_DENSITY := 0.7
 BANK_PORT_BUFFER := BUFx4_ASAP7_75t_L
 BANK_SETUP_MARGIN := 0
+
+# Clock tree on M5, whose wires have 19 ohm/um where the platform's estimate takes 51. The
+# bank's share of the insertion is about 250 ps, and the top's skew limit of 120 ps covers
+# both levels, so the tree is held to a small skew of its own. Clock-pin slew is aimed below
+# sign-off's 60 ps at the typical corner while the tree is built at the slow one. Each memory's
+# clock buffer is fed from the second level above a free leaf buffer, since the memories have
+# no clock gate ahead of them and most flops do.
+BANK_CLOCK_WIRE_LAYER := M5
+BANK_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+BANK_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+BANK_CTS_MAX_SKEW := 30
+BANK_CTS_MAX_SLEW := 50
+BANK_CTS_MEMORY_FEED_LEVEL := 2
+
+# Hold is repaired to zero, because under the sign-off aim the slack already holds what
+# switching neighbours take. Inputs may change at the mean clock arrival, the scan chains run
+# flop to flop and the memories ask 50 ps of hold, so hold repair adds about 6,800 buffers,
+# more than its default cap of a fifth of the cells.
+BANK_HOLD_MARGIN := 0
+BANK_HOLD_BUFFER_PCT := 60
+
+# Routing. Signals use M2 to M6 and M1 only inside the cells' pins, clocks M4 to M6. The
+# keep-out reaches from the memories' M4 obstruction to just past their pin edge.
+BANK_ROUTE_LAYERS := M2-M6
+BANK_ROUTE_CLOCK_LAYERS := M4-M6
+BANK_ROUTE_ADJUSTMENT := 0.25
+BANK_MACRO_PIN_KEEPOUT_LAYER := M5
+BANK_MACRO_PIN_KEEPOUT_INNER := 0.076
+BANK_MACRO_PIN_KEEPOUT_OUTER := 0.01
+
+# Finish. Only the plain fillers of both Vt, whose metal is the rails alone, go in after
+# routing.
+BANK_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+BANK_GDS_ALLOW_EMPTY := fakeregfile_.*

@@ -1,4 +1,4 @@
-# Implementation targets of the lock bank, from RTL to the placed database and its views
+# Implementation targets of the lock bank, from RTL to GDS and the views for the top
 
 include tools/tools.mk
 include flow/kit.mk
@@ -6,7 +6,7 @@ include flow/bank.mk
 
 BANK_BUILD ?= build/tsu_bank
 
-.PHONY: bank-synth bank-floorplan bank-place bank-abstract FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-gds bank-abstract bank FORCE
 FORCE:
 
 # A stage is redone when the content of its inputs or the value of its settings changes, not
@@ -18,10 +18,12 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The layout stages read the slow corner, their input and their own settings.
+# The layout stages read the slow corner, from the clock tree on the fast one too, their input
+# and their own settings.
 bank_layout_env = FLOW_FREE_TEST_CONTROLS=1 PLATFORM_DIR=$(PLATFORM_DIR) SCRIPTS_DIR=flow/scripts \
-  SLOW_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DONT_USE="$(LAYOUT_DONT_USE)" \
-  DESIGN=$(BANK_TOP) STAGE_SDC=$(BANK_SDC_FUNC) STAGE_IN=$(STAGE_INPUT) STAGE_OUT=$(@D) $(PNR_HOOKS) \
+  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  DONT_USE="$(LAYOUT_DONT_USE)" DESIGN=$(BANK_TOP) STAGE_SDC=$(BANK_SDC_FUNC) STAGE_IN=$(STAGE_INPUT) \
+  STAGE_OUT=$(@D) $(PNR_HOOKS) $(PNR_TREE_HOOKS) \
   SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
   $(foreach name,$(filter BANK_%,$(STAGE_SETTINGS)),$(name:BANK_%=%)='$($(name))')
 
@@ -156,8 +158,74 @@ $(BANK_BUILD)/place/place.odb: $(BANK_BUILD)/place/inputs.sha
 
 bank-place: $(BANK_BUILD)/place/place.odb
 
-# Abstract and timing views, one session a corner. The views are written without the port
-# drivers, which would count into every arc, and without derates, which the top applies.
+# Clock tree, and repair at both corners
+bank_corner_inputs = flow/scripts/open_corners.tcl flow/scripts/report.tcl $(BANK_SDC_FUNC) $(PNR_HOOK_FILES)
+bank_corner_settings = $(bank_layout_settings) FAST_LIBS BANK_CLOCK_WIRE_LAYER
+
+$(BANK_BUILD)/cts/%: private STAGE_SETTINGS = $(bank_corner_settings) BANK_CLOCK_PORT BANK_MACRO_MASTER \
+  BANK_CTS_BUFFERS BANK_CTS_ROOT_BUFFER BANK_CTS_MAX_SKEW BANK_CTS_MAX_SLEW BANK_CTS_MEMORY_FEED_LEVEL \
+  BANK_SETUP_MARGIN BANK_HOLD_MARGIN BANK_HOLD_BUFFER_PCT
+$(BANK_BUILD)/cts/%: private STAGE_INPUT = $(BANK_BUILD)/place/place.odb
+$(BANK_BUILD)/cts/inputs.sha: $(BANK_BUILD)/place/place.odb flow/scripts/cts.tcl $(bank_corner_inputs) \
+  $(PNR_TREE_HOOK_FILES) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/cts/cts.odb: $(BANK_BUILD)/cts/inputs.sha
+	$(call run_layout,cts)
+	@cat $(@D)/summary.txt
+
+bank-cts: $(BANK_BUILD)/cts/cts.odb
+
+# Global route with repair, detailed route
+$(BANK_BUILD)/route/%: private STAGE_SETTINGS = $(bank_corner_settings) BANK_ROUTE_LAYERS \
+  BANK_ROUTE_CLOCK_LAYERS BANK_ROUTE_ADJUSTMENT BANK_MACRO_PIN_KEEPOUT_LAYER BANK_MACRO_PIN_KEEPOUT_INNER \
+  BANK_MACRO_PIN_KEEPOUT_OUTER BANK_SETUP_MARGIN BANK_HOLD_MARGIN BANK_HOLD_BUFFER_PCT
+$(BANK_BUILD)/route/%: private STAGE_INPUT = $(BANK_BUILD)/cts/cts.odb
+$(BANK_BUILD)/route/inputs.sha: $(BANK_BUILD)/cts/cts.odb flow/scripts/route.tcl $(bank_corner_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/route/route.odb: $(BANK_BUILD)/route/inputs.sha
+	$(call run_layout,route)
+	@cat $(@D)/summary.txt
+
+bank-route: $(BANK_BUILD)/route/route.odb
+
+# Fill, final checks, the final database and DEF, then extraction and the final reports
+$(BANK_BUILD)/final/%: private STAGE_SETTINGS = $(bank_corner_settings) BANK_FILL_CELLS
+$(BANK_BUILD)/final/%: private STAGE_INPUT = $(BANK_BUILD)/route/route.odb
+$(BANK_BUILD)/final/inputs.sha: $(BANK_BUILD)/route/route.odb flow/scripts/finish.tcl $(bank_corner_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/final/final.odb: $(BANK_BUILD)/final/inputs.sha
+	$(call run_layout,finish)
+	@cat $(@D)/summary.txt
+
+$(BANK_BUILD)/final/$(BANK_TOP).def $(BANK_BUILD)/final/$(BANK_TOP).spef: $(BANK_BUILD)/final/final.odb
+
+bank-final: $(BANK_BUILD)/final/final.odb
+
+# GDS, from the final DEF and the kit's cell layouts
+KIT_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BANK_BUILD)/final/gds.sha: private STAGE_SETTINGS = TECH_LEF CELL_LEFS KIT_CELL_GDS KIT_LYT BANK_GDS_ALLOW_EMPTY
+$(BANK_BUILD)/final/gds.sha: $(BANK_BUILD)/final/$(BANK_TOP).def flow/scripts/gds.py FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/final/$(BANK_TOP).gds: $(BANK_BUILD)/final/gds.sha
+	@echo "gds: $(BANK_TOP) into $(@D)"
+	@rm -f $@
+	@$(GDS_PYTHON) flow/scripts/gds.py --def $(@D)/$(BANK_TOP).def --top $(BANK_TOP) --tech $(KIT_LYT) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(KIT_CELL_GDS) --allow-empty '$(BANK_GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -2 $(@D)/gds.log
+
+bank-gds: $(BANK_BUILD)/final/$(BANK_TOP).gds
+
+# Abstract and timing views of the routed block, one session a corner. The views are written
+# without the port drivers, which would count into every arc, and without derates, which the
+# top applies. With several corners loaded, the fast view would get the slow delays.
 $(BANK_BUILD)/abstract/$(BANK_TOP).views.sdc: $(BANK_SDC_FUNC)
 	@mkdir -p $(@D)
 	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_timing_derate/d' $< > $@
@@ -167,17 +235,20 @@ view_libs_typical = $(TYPICAL_LIBS)
 view_libs_fast = $(FAST_LIBS)
 
 $(BANK_BUILD)/abstract/%: private STAGE_SETTINGS = $(bank_layout_settings) TYPICAL_LIBS FAST_LIBS
-$(BANK_BUILD)/abstract/%: private STAGE_INPUT = $(BANK_BUILD)/place/place.odb
-$(BANK_BUILD)/abstract/inputs.sha: $(BANK_BUILD)/place/place.odb $(BANK_BUILD)/abstract/$(BANK_TOP).views.sdc \
-  flow/scripts/views.tcl $(PNR_HOOK_FILES) FORCE
+$(BANK_BUILD)/abstract/%: private STAGE_INPUT = $(BANK_BUILD)/final/final.odb
+$(BANK_BUILD)/abstract/inputs.sha: $(BANK_BUILD)/final/final.odb $(BANK_BUILD)/final/$(BANK_TOP).spef \
+  $(BANK_BUILD)/abstract/$(BANK_TOP).views.sdc flow/scripts/views.tcl $(PNR_HOOK_FILES) FORCE
 	$(write_stamp)
 
 $(BANK_BUILD)/abstract/$(BANK_TOP).lef: $(BANK_BUILD)/abstract/inputs.sha
 	@echo "layout: views into $(@D)"
 	@rm -f $(@D)/*.lib $@
 	@$(foreach corner,slow typical fast,$(bank_layout_env) STAGE_SDC=$(@D)/$(BANK_TOP).views.sdc \
-	  VIEW_LIBS="$(view_libs_$(corner))" VIEW_CORNER=$(corner) VIEW_LEF=$(if $(filter slow,$(corner)),1,0) \
+	  VIEW_SPEF=$(BANK_BUILD)/final/$(BANK_TOP).spef VIEW_LIBS="$(view_libs_$(corner))" VIEW_CORNER=$(corner) \
+	  VIEW_LEF=$(if $(filter slow,$(corner)),1,0) \
 	  $(PNR) -log $(@D)/$(corner).log flow/scripts/views.tcl > /dev/null \
 	  || { tail -20 $(@D)/$(corner).log; exit 1; };)
 
 bank-abstract: $(BANK_BUILD)/abstract/$(BANK_TOP).lef
+
+bank: bank-gds bank-abstract

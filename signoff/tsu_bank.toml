@@ -4,7 +4,8 @@ design = "designs/tsu_bank.json"
 
 [files]
 synth = "build/tsu_bank/synth/tsu_bank.v"
-def = "build/tsu_bank/place/tsu_bank.def"
+def = "build/tsu_bank/final/tsu_bank.def"
+gds = "build/tsu_bank/final/tsu_bank.gds"
 
 [[mode]]
 name = "func"
