@@ -6,7 +6,8 @@ patience = 3
 
 [files]
 synth = "build/tsu_top/synth/tsu_top.v"
-def = "build/tsu_top/place/tsu_top.def"
+def = "build/tsu_top/final/tsu_top.def"
+gds = "build/tsu_top/final/tsu_top.gds"
 
 [[mode]]
 name = "func"

@@ -50,3 +50,4 @@ if {[llength $plain]} {
 puts "scan: $swapped flops swapped for scan flops"
 
 write_db $::env(STAGE_OUT)/scan.odb
+write_def $::env(STAGE_OUT)/$::env(DESIGN).def
