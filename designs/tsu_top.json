@@ -1,23 +1,63 @@
 {
   "top": "tsu_top",
-  "files": ["rtl/tsu_*.v"],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "files": [
+    "rtl/tsu_*.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tsu_tb",
-    "files": ["tb/tsu_ref_pkg.sv", "tb/tsu_tb.sv"],
+    "files": [
+      "tb/tsu_ref_pkg.sv",
+      "tb/tsu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=hot_lock", "+test=latency", "+test=reset", "+test=errors",
-                 "+test=config", "+test=rob", "+test=backpressure", "+test=nested"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=hot_lock +seed=1",
+      "+test=latency +seed=1",
+      "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=errors +seed=1",
+      "+test=config +seed=1",
+      "+test=rob +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=nested +seed=1"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/tsu_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64", "tsu_bank"],
+  "macros": [
+    "fakeregfile_128x64",
+    "tsu_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.mk", "sdc": ["flow/sdc/tsu_top_func.sdc"]},
-  "goal": {"figure": "bench_lock_ops_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "flow/sdc/tsu_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lock_ops_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

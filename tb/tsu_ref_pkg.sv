@@ -9,7 +9,7 @@ package tsu_ref_pkg;
   localparam int BANKS = 8;
   localparam int LOCKS = 1024;
   localparam int MAX_HOLDS = 4;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 10;
   localparam int CPL_CREDITS = 2;
   localparam int GNT_CREDITS = 32 + QUEUE_DEPTH + CPL_CREDITS;
   localparam int MERGE_CREDITS = 4;
@@ -822,9 +822,10 @@ package tsu_ref_pkg;
       problem = "";
 
       // Port checks
+      // Only a thread that waits is answered; other malformed words only set the status
       if (tsu_hash::malformed(word)) begin
         cfg.set_error(ERR_MALFORMED);
-        return 1;
+        return tsu_hash::waited(word.opcode);
       end
       if (tsu_hash::waited(word.opcode)) begin
         if (waiting[context_index]) begin
