@@ -6,7 +6,7 @@ of one cluster. Every engine thread asks for a lock by key, waits for its
 grant, releases it, and finally completes its packet by sequence number. This
 page gives what is seen at the ports of both levels, fully enough to verify
 from. Sizes that follow from the queue depth are written with D (lock-class
-credits and bank queue depth, 8) and C (completion-class credits, 2).
+credits and bank queue depth, 10) and C (completion-class credits, 2).
 
 All ports are synchronous to ``clk`` and sampled on its rising edge. A
 "cycle n" below is the n-th rising edge after the named event.
@@ -171,6 +171,12 @@ The opcode's top bit names the credit class of every code.
 A configuration access carries the register address in key bits 39 to 32
 and the write data in key bits 15 to 0. Its other key bits are ignored.
 
+A request is malformed when its opcode is reserved or its reserved bits are
+not zero. It changes no state and sets bit 3 of the error status. A
+malformed acquire or configuration access is answered with kind 5, because
+its thread waits for an answer. Any other malformed request is not answered.
+Either way its credit returns on the class that the opcode's top bit names.
+
 A thread waits on an acquire and on a configuration access. It has at most
 one of them outstanding, counted from the cycle its request enters the port
 register to the cycle its answer leaves the grant port register. A second
@@ -229,7 +235,7 @@ is reset.
   completion is held until it is written into the reorder buffer, a
   configuration access until its answer leaves the grant port register.
 * Grant credits, held by the TSU for each engine. The TSU's count starts at
-  G = 32 + D + C (42) when the TSU is reset. The engine never sends a pulse
+  G = 32 + D + C (44) when the TSU is reset. The engine never sends a pulse
   to fill it, and pulses ``eng_gnt_credit`` only to return a buffer that a
   thread has emptied.
 
@@ -297,9 +303,12 @@ complete request with sequence number s and descriptor d writes entry s if
 (s - head) modulo 65536 is below 512 and the entry is empty. The entry at the
 head drains as soon as it is filled: a completed entry is offered on ``tm_``
 with ``tm_data`` = {s, d}, a skipped one is not offered. Each entry that
-drains, completed or skipped, is reported on ``dsp_retire_`` in the cycle in
-which it leaves, and the head moves on by one. The buffer drains at most one
-entry a cycle.
+drains, completed or skipped, is reported on ``dsp_retire_`` in the cycle
+after its entry is freed, and the head moves on by one. A completed entry
+moves into an output queue of three packets in front of ``tm_``, so its
+number can be reported up to three cycles before its transfer. Numbers are
+always reported in sequence order, and the buffer drains at most one entry a
+cycle.
 
 A completion or a skip outside the window, or onto a filled entry, changes
 nothing. It sets its bit in the error status, and its sequence number is

@@ -1,0 +1,33 @@
+# Arugula-TSU: models, simulation, implementation and sign-off of both levels
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include flow/top.mk
+include tools/equiv.mk
+include scripts/checks.mk
+include tools/sim.mk
+
+.PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top picture
+
+help:
+	@echo "make test       what CI runs: sign-off of sources and benches, the flow, equivalence, checks"
+	@echo "make model      the two Murphi models (outside CI)"
+	@echo "make sim        both benches in the simulator, four-state"
+	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make picture    the layout pictures in doc/images"
+
+test:
+	bash scripts/ci_test.sh
+
+model:
+	bash model/run_models.sh
+
+sim: sim-bank sim-top
+
+sim-bank:
+	$(call run_bench,tb/tsu_bank_tb.f,tsu_bank_tb,designs/tsu_bank.json,build/sim/tsu_bank)
+
+sim-top:
+	$(call run_bench,tb/tsu_tb.f,tsu_tb,designs/tsu_top.json,build/sim/tsu_top)

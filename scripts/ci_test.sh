@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# The project's test: sign-off of sources and benches, the flow of both levels through
+# routing, early sign-off on the placed designs, equivalence, and the own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- FAIL $name ($((SECONDS - start)) s)"
+  fi
+}
+
+# A sign-off run passes unless its verdict is FAIL or ERROR, or it gives none.
+signoff_step() {
+  local log=$1
+  shift
+  mkdir -p build/ci
+  signoff run "$@" -j "$jobs" > "build/ci/$log.log" 2>&1
+  local status=$?
+  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note|open)|^SIGNOFF' "build/ci/$log.log"
+  grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "build/ci/$log.log" && [ $status -eq 0 ]
+}
+
+# Sources and benches
+step "signoff function tsu_bank" signoff_step function_bank signoff/tsu_bank.toml \
+  --only lock,design,bench,mutants --out build/signoff/ci_tsu_bank_function
+step "signoff function tsu_top" signoff_step function_top signoff/tsu_top.toml \
+  --only lock,design,bench,mutants --out build/signoff/ci_tsu_top_function
+
+# The flow at full size through routing and GDS
+step "flow tsu_bank" make bank-gds bank-abstract
+step "flow tsu_top" make top-gds
+step "slack tsu_bank" python3 scripts/check_slack.py tsu_bank build/tsu_bank/final/summary.txt signoff/pending
+step "slack tsu_top" python3 scripts/check_slack.py tsu_top build/tsu_top/final/summary.txt signoff/pending
+step "slack check fails on a bad summary" bash -c \
+  '! python3 scripts/check_slack.py tsu_bank tests/cases/slack_bad/summary.txt signoff/pending > /dev/null'
+
+# Constraints and taps on the placed designs
+step "signoff early tsu_bank" signoff_step early_bank signoff/tsu_bank.toml \
+  --early build/tsu_bank/place/tsu_bank.def --out build/signoff/ci_tsu_bank_early
+step "signoff early tsu_top" signoff_step early_top signoff/tsu_top.toml \
+  --early build/tsu_top/place/tsu_top.def --out build/signoff/ci_tsu_top_early
+
+# Equivalence of the last netlists with the RTL
+step "equivalence tsu_bank" make equiv-bank EQUIV_BANK_NETLIST=build/tsu_bank/final/tsu_bank.v
+step "equivalence tsu_top" make equiv-top EQUIV_TOP_NETLIST=build/tsu_top/final/tsu_top.v
+
+# Floorplan and scan targets
+step "floorplan check" make check-floorplan
+step "floorplan check fails on a bad layout" make check-floorplan-selftest
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
