@@ -1,0 +1,617 @@
+Arugula-TSU specification
+=========================
+
+Arugula-TSU is the thread and flow-lock scheduler of one cluster of sixteen
+engines. Each engine runs 32 threads, 512 contexts in all, and every thread
+runs its packet to completion. A thread that works on flow state that others
+use first acquires a lock named by a 48-bit key, sleeps until the lock is
+granted, and releases it when it is done. At the end of its packet it sends
+a completion with the packet's sequence number, and the TSU hands completed
+packets to the traffic manager in sequence order. The chip has four
+clusters and carries four copies of the block.
+
+The TSU hashes each key to one of eight lock banks and a lock index within
+the bank. A bank keeps the owner of each of its 1,024 locks and a first-in
+first-out list of the contexts waiting for it, and a release hands the lock
+to the head waiter in the same operation. With hashed keys and every engine
+busy, the TSU sustains seven lock operations and one ordered release a cycle
+at 1.05 GHz (period 952 ps). An uncontended acquire is granted nine cycles
+after its request is registered, for every engine and every bank.
+
+The ports, the request and grant words, the hash and the outcome of every
+request are defined in the interface specification (Arugula-TSU interface)
+and are not repeated here.
+
+Structure
+---------
+
+The design has two levels. ``tsu_bank`` is a hardened partition, placed
+eight times as ``u_bank_0`` to ``u_bank_7``. ``tsu_top`` holds the engine
+ports, hashing, the spine, grant merging, the reorder buffer and the
+configuration registers, and instantiates the eight banks as blocks.
+
+.. table:: Units of tsu_top
+
+   ====================  =====  ================================================
+   Unit                  Count  Function
+   ====================  =====  ================================================
+   ``tsu_eng_port``      16     Port registers, format check, a pending bit per
+                                thread, the three credit counters, rejections
+                                (kind 5) and the grant output register. Placed
+                                beside its engine's pins.
+   ``tsu_key_hash``      16     Folds the 48-bit key into a bank (3 bits) and a
+                                lock index (10 bits), registered with the bank
+                                decode at the end of the spine.
+   spine                 1      Broadcasts each engine's 33-bit lane {op 2,
+                                thread 5, lock 10, tag 16} to all eight banks
+                                with a private valid per bank, and carries back
+                                each bank's two grant outputs and sixteen
+                                dequeue pulses.
+   ``tsu_grant_merge``   2      North for engines 0 to 7, south for 8 to 15. A
+                                four-entry ingress FIFO per bank, filled
+                                against credits that the bank holds, and a
+                                round-robin arbiter per engine over the banks
+                                and the configuration answers.
+   ``tsu_cpl_stage``     1      Holds completions and configuration accesses, C
+                                entries per engine, and arbitrates them into the
+                                reorder buffer's four write ports and the
+                                configuration registers.
+   ``tsu_rob``           1      512 entries indexed by sequence number modulo
+                                512, in four 128x64 memories interleaved on the
+                                two low bits, with the valid and skip bits in
+                                flops. Drains one entry a cycle to ``tm_`` and
+                                reports it on ``dsp_retire_``.
+   ``tsu_cfg``           1      Sequence base, error status, bank status (the
+                                banks' ``init_done``) and error sequence.
+   reset pipeline        1      Registered stages (``tsu_reset_pipe``) that
+                                bring ``rst_n`` to every bank and every region
+                                of the top.
+   ====================  =====  ================================================
+
+A thread's pending bit is set when its acquire or configuration access
+enters the port register and cleared when the answer leaves the grant port
+register. A second waited request in that interval is answered by the port
+itself with kind 5 and never reaches a bank. The port's own answers hold
+their request's credit until they leave, and take turns with the grant
+merge for the grant output register.
+
+.. table:: Units of tsu_bank
+
+   ====================  =====  ================================================
+   Unit                  Count  Function
+   ====================  =====  ================================================
+   input registers       1      Register every request lane, valid and credit
+                                at the pins.
+   request queues        16     One per engine, D entries of 33 bits each, in
+                                flops.
+   ``tsu_bank_arb``      1      Round-robin over the sixteen queue heads,
+                                starting one operation a cycle in the lock
+                                pipeline.
+   ``tsu_lock_pipe``     1      The read-modify-write pipeline P0 to P3 over the
+                                lock table and the waiter tables.
+   lock table            4      128x64 register files, two 32-bit lock words to
+                                a memory word, 1,024 locks.
+   waiter tables         2      NEXT and TAG, one 128x64 register file each,
+                                indexed by context.
+   grant FIFOs           2      North and south, each with its own output port
+                                and a counter of four ingress credits.
+   ====================  =====  ================================================
+
+Every bank input goes straight into a register and every bank output comes
+straight from one, because the port budgets below leave the bank little of
+the cycle at its pins.
+
+The arbiter starts nothing while either grant FIFO lacks a free entry
+reserved for the operation, because a release can hand its lock to a waiter
+at either end. It also waits while the lock table is cleared after reset.
+These are the pipeline's only stalls, so an operation that has started
+never stops. Separate FIFOs for the two ends keep grants for one end from
+waiting behind the other's.
+
+Lock table and waiter list
+--------------------------
+
+Lock l is half l[0] of the 64-bit word l[9:1], and word w is row w[8:2]
+of lock memory w[1:0]. Locks 6 and 7 therefore share word 3, which is row 0
+of memory 3. Each half is written under the write mask. Parity is even over
+all 32 bits, so the cleared word of zeros is a free lock.
+
+.. table:: Lock word
+
+   ========  ===============================
+   Bits      Field
+   ========  ===============================
+   31        parity
+   30 to 22  tail context
+   21 to 13  head context
+   12        waiters present
+   11 to 10  nesting count (holds minus one)
+   9 to 1    owner context
+   0         held
+   ========  ===============================
+
+The nesting count is there because different keys can hash to the same
+lock. A thread that owns a lock and acquires another key on it is granted
+at once, up to four holds, and the lock passes on only after every hold has
+been released.
+
+The waiter list is two tables indexed by context c (engine times 32 plus
+thread). NEXT holds the context queued behind c, with even parity in
+bit 9, and TAG holds c's wake tag, the sequence number of its acquire. Each
+table is 512 entries of 16 bits, four to a memory word (word c / 4, field c
+modulo 4), written under the mask. An entry is always written on enqueue
+before it is read, so neither table needs clearing.
+
+Bank pipeline
+-------------
+
+.. table:: Bank pipeline
+
+   =====  ===================================================================
+   Stage  Work
+   =====  ===================================================================
+   P0     The arbiter's winner drives the read address of its lock word.
+   P1     The lock word arrives and is replaced by a newer result from P2 or
+          P3 where one exists. The decision is made here. Acquire of a free
+          lock, or by the owner below four holds, is granted now. Acquire of
+          a lock that another context holds writes TAG[c], and NEXT[tail] if
+          waiters are present. A release by the owner with more than one hold
+          counts down. A release of the last hold reads NEXT[head] and
+          TAG[head] if waiters are present, or frees the lock otherwise. An
+          acquire at four holds is answered with an error. A release by a
+          non-owner or of a free lock pulses ``err_release`` and an invalid
+          operation ``err_invalid``. None of these changes the lock.
+   P2     The waiter data arrives. A release makes the old head the owner and
+          grants it with TAG[head]. The new head is NEXT[head], or the list is
+          empty if head equalled tail. The new lock word is written under the
+          mask, and the grant or error enters the FIFO of its engine's end.
+   P3     Holds the word written in P2 for the operation two behind, whose
+          read meets that write on the same clock edge.
+   =====  ===================================================================
+
+The bypasses match on memory and word, not on the lock, and carry both
+halves. The operation one behind reads before the write and the one two
+behind reads on the same edge as it, so in both cases the memory's output
+is discarded for the bypassed word. A read that meets a write is never
+used.
+
+Each decision in P1 needs only fields that were already known in P1 of the
+operation before (held, owner, nesting count, waiters present and tail), so
+a release never waits for an earlier operation's waiter read. The one
+exception is a release right behind a release on the same lock, whose waiter
+read address is the new head. That address comes straight from the NEXT
+output of the earlier read, the design's one memory-to-memory path, about
+450 ps at the slow corner. Legal traffic never takes it, since a new owner
+learns of its grant several cycles later, but the bank must be right for any
+input and the bank bench drives it directly. The bank therefore completes
+one operation a cycle, even back to back on one lock.
+
+Latency
+-------
+
+An uncontended acquire takes nine cycles from port register to port
+register. Every bank has the same number of registers on every path, so
+the latency is equal for every bank and every engine by construction.
+
+.. table:: Uncontended acquire
+
+   ======  ================================================
+   Cycle   Register
+   ======  ================================================
+   0       engine's port register
+   1       hash and bank decode at the end of the spine
+   2       bank input register, after one spine crossing
+   3       queue entry written, arbiter picks
+   4 to 6  P0, P1 and P2
+   7       bank grant output register
+   8       grant merge ingress at the engine's end
+   9       grant port register
+   ======  ================================================
+
+If placement shows that one spine crossing does not fit in a cycle, a
+register is added on every lane in both directions at once. The latency
+becomes eleven cycles, still equal everywhere and within the bound of 15,
+and D must then be at least 7 (see Credits below).
+
+Memories
+--------
+
+All 52 memories are the kit's ``fakeregfile_128x64`` (one read and one
+write port, write mask): four for locks and two for waiters in each bank,
+and four in the reorder buffer. Each sits behind the ``tsu_regfile``
+wrapper with a simulation model of our own, since the kit's model has
+other ports.
+
+The waiter list was first planned on 256x32 memories, but the kit's
+``fakeram7_256x32`` has a single port and no write mask. An enqueue writes
+one 16-bit field in NEXT and another in TAG, so on that memory every
+enqueue would need a read first and the bank could not finish an operation
+a cycle. The 128x64 register file holds the same 8 Kbit per table.
+
+The kit ships typical timing only. The memory views carry a 10% derate, and
+every figure that rests on them is an estimate. Power analysis takes 5 mW
+for each of the 52 memories, which is 30 mW in a bank and 20 mW in the top.
+
+Clock
+-----
+
+There is one clock, ``clk``, rooted with the engines' clock, with an
+uncertainty of 30 ps for setup and 8 ps for hold. The modes are ``func``
+at 1.05 GHz and ``shift`` at 100 MHz.
+
+The clock pin sits in the middle of the north edge. A balanced trunk runs
+down the spine and taps each bank row at the middle of the banks' spine
+edges, and also feeds the bands and the spine logic. The insertion delay to
+every flop and memory is at most 640 ps through both levels, planned as
+about 350 ps from the pin to a bank's clock pin and about 250 ps inside the
+bank. The top's own registers are delayed to match the bank's internal
+insertion, and the skew over both levels stays within 120 ps. The sign-off
+command measures neither figure, so the project's flat timing script
+reports both.
+
+Reset
+-----
+
+``rst_n`` is registered and fanned out through R = 4 stages to every bank
+and every region of the top, so all logic leaves reset in the same cycle.
+Two of the stages are inside the bank, right behind its ``rst_n`` pin.
+``rst_n`` must be low for at least R + 1 = 5 cycles. By then every stage
+holds the low level at once, so the pipeline's own power-up state does not
+matter, and all logic is held in reset together for at least one cycle.
+
+A TSU reset loses every lock, waiter, completion and credit, so the engines,
+the traffic manager and the dispatcher are reset with it. The engines leave
+reset with no credits and must be out of reset by cycle R, counted from the
+first edge at which ``rst_n`` is sampled high. The TSU then returns D
+lock-class and C completion-class credits to each engine, one a cycle, and
+raises ``dsp_skip_ready``. Its grant counters start at G = 32 + D + C and
+the engines send no start-up pulses. The exact cycles are in the interface
+specification (section Reset).
+
+After reset each bank clears its lock table, one word in all four lock
+memories a cycle, which takes 128 cycles, and then raises ``init_done``.
+Lock requests that arrive meanwhile wait in the queues.
+
+Test
+----
+
+Both levels are fully scanned. Flops are the kit's scan flops with a
+synchronous reset, since no ASAP7 scan flop has an asynchronous one. Clock
+gates sit behind ``tsu_icg`` (the kit's ICG cell, test enable on
+``scan_en``) on the queue entries, the pipeline and the port registers. The
+shift mode has ``scan_en`` and ``test_mode`` high at 100 MHz.
+
+Each bank has two chains. The top joins the sixteen bank chains to its
+sixteen ``scan_in`` and ``scan_out`` ports, so each top chain runs through
+one bank chain and a sixteenth of the top's own flops.
+
+Floorplan
+---------
+
+The die is 270.7 x 431.7 um as placed, 1.59 times taller than wide. A spine 75 um
+wide runs north to south down its middle. It holds the top's logic, the
+reorder buffer memories near its south end, and the vertical wires on M5
+and M7. The eight banks stand in four rows on either side of it, a mirrored
+pair in each row. The west bank is placed R0 with its pins on its east
+edge and the east bank MY, so both face the spine with the same pin order
+from north to south. Channels between rows are at most 10 um.
+
+A band about 25 um deep along the north edge holds the port registers of
+engines 0 to 7, in order from west to east, and the wires from their pins
+to the spine on M4 and M6. The clock, reset and test pins sit in its
+middle. The south band holds engines 8 to 15 in the same way, with the
+traffic manager and dispatcher pins in its middle.
+
+A bank has a core of 94.6 x 86.7 um inside 1.08 um margins, at 62% utilization after placement. All of its pins are on the
+spine edge, on M4 and M6, with the request lanes grouped by engine. The
+input registers and queues sit along that edge, and the lock pipeline in
+the middle. The six memories are in the outer half with their pins facing
+the pipeline, and the channels beside them are wide enough for pin access.
+
+Banks route on M1 to M6 and bring their power pins out on M6. The top
+routes to M7, and its M7 straps cross the banks' M6 straps. The static drop
+of 2.5% is split into 1.0% inside a bank and 1.5% at the top, since the two
+add. The top's feed points are on M7 at the chip grid's pitch rather than
+on every strap, and each bank's power reaches the top's drop check from the
+bank's own sign-off run.
+
+Sizes and margins
+-----------------
+
+Figures marked as estimates rest on the cell counts and the typical-only
+memory views. They are derived again from the trial synthesis and the
+placed design.
+
+Bank outline
+~~~~~~~~~~~~
+
+The six memories take 6 x 8.36 x 33.6 = 1,685 um2. The estimate of 33,000
+cells at an average of 0.09 um2 adds 2,970 um2. At 62% the two need
+(1,685 + 2,970) / 0.62 = 7,510 um2 before halos.
+
+The die's aspect ratio ties the bank's height H to its width W. The die is
+2W + 75 um wide and 4H + 3 x 8.7 + 2 x 25 = 4H + 76 um tall, and 1.6 times
+the width gives H = 0.8 W + 11 um. On 7,510 um2 alone that is about 90 x 83
+um. We keep the outline at 105 x 95 = 9,975 um2, a third more, for the
+memory halos, the pin-access channels and the input registers along the pin
+edge. The margin also covers the least certain figure, the average cell
+area, since a scan flop takes 0.36 um2 and the queues alone hold
+16 x 8 x 33 = 4,224 bits at D = 8. The outline is an estimate, and it is
+sized again from the trial synthesis area so that the placed bank comes to
+62%.
+
+The trial synthesis came out far smaller than the estimate (13,292 cells
+and 2,670 um2 of cells at D = 10, below). A first placement on a 7,340 um2
+core gave 69.3% with scan flops, port buffers and repair, so 62% needs
+8,200 um2. With H = 0.8 W + 11 um that is a core of 94.6 x 86.7 um, which
+the placed bank fills to 62.0%. Hold repair after the clock tree adds about
+6,800 buffers and brings the routed bank to 70.4%.
+
+Top outline
+~~~~~~~~~~~
+
+Two banks and the spine give 2 x 105 + 75 = 285 um. Four rows, three
+channels of 8.7 um and two bands give 4 x 95 + 26 + 50 = 456 um, which is
+1.60 times the width. The top's own logic needs little of that area
+(35,000 x 0.09 + 4 x 281 = 4,270 um2 in about 44,700 um2 of spine and
+bands), so the top is bound by its wires, not its cells.
+
+With the bank's real outline the same rules give 2 x 96.8 + 75 = 270.7 um
+and 4 x 88.8 + 3 x 8.7 + 2 x 25.2 = 431.7 um, a ratio of 1.59.
+
+Each band carries the wires of four engines, about 4 x 125 = 500, across
+the cut beside the spine. At 25 um the band has 25 / 0.048 = 520 tracks on
+M4 and 25 / 0.064 = 390 on M6, so these wires take 55% of them. A band of
+17.5 um would have been at 78% before any logic.
+
+Spine width
+~~~~~~~~~~~
+
+.. table:: Vertical wires in the spine
+
+   ===========================================================  =====
+   Wires                                                        Count
+   ===========================================================  =====
+   request lanes, 16 x 33 bits                                  528
+   private valids, 16 engines x 8 banks                         128
+   grants, 8 banks x 2 ends x 30 (valid, 28 data, credit)       480
+   dequeue pulses, 8 banks x 16                                 128
+   bank status and error pulses, 8 x 4                          32
+   reset and scan, 8 x 5 plus ``scan_en`` and ``test_mode``     42
+   total                                                        1,338
+   ===========================================================  =====
+
+M5 at a 48 nm pitch gives 20.8 tracks per um, and M7 at 64 nm gives 15.6,
+together 36.5. Holding the through wires to half of the vertical tracks
+leaves the rest for the spine's logic and power, and needs
+1,338 / (0.5 x 36.5) = 73 um, so the spine is 75 um wide. The count takes
+every wire as if it ran the full length. At the middle of the spine, where
+the north and south lanes overlap, fewer than 1,000 cross.
+
+The longest spine crossing runs from the band's inner edge past three rows
+to the middle of the farthest bank's edge, 3 x 103.7 + 47.5 = about 360 um.
+It has one cycle to itself (cycle 2 in the latency table).
+
+Bank pins
+~~~~~~~~~
+
+The bank has 632 signal pins: 528 request data, 16 valids, 16 dequeue
+pulses, 30 for each grant end, 4 status and error pins, clock and reset, 2
+test controls and 4 scan pins. The 95 um spine edge has 95 / 0.048 = 1,979
+tracks on M4 and 95 / 0.064 = 1,484 on M6. With half of the pins on each
+layer, a pin takes every sixth M4 track and about every fifth M6 track,
+which leaves M6 room for the power straps.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers, as the sign-off
+command does, so the clock insertion is common to both sides of a port.
+The 30 ps setup uncertainty comes out of the inside share.
+
+.. table:: Port budgets in the func mode, and in shift at the top
+
+   ======================================================  =============  ======
+   Ports                                                   Outside        Inside
+   ======================================================  =============  ======
+   bank inputs                                             524 ps (55%)   428 ps
+   bank outputs                                            571 ps (60%)   381 ps
+   top engine ports                                        380 ps         572 ps
+   top traffic manager, dispatcher, reset and test ports   475 ps         477 ps
+   every top port in shift mode                            4.0 ns         6.0 ns
+   ======================================================  =============  ======
+
+A bank input has its register at the pin, so the outside share carries the
+launch at the spine's end and the crossing of up to 360 um. A bank output
+leaves its register straight to the pin and crosses back to the ingress
+register at the far end, which needs the larger share. One set of bank
+budgets holds in all eight placements. It is checked against the farthest
+row and confirmed by flat timing with extracted parasitics across both
+levels.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The trunk to the farthest tap is 25 + 3 x 103.7 + 47.5 = about 384 um, and
+it is planned at about 350 ps to the bank's clock pin. The bank's own tree
+over 105 x 95 um is planned at about 250 ps. That is 600 ps of the 640 ps
+cap, with 40 ps left as margin. The top's own registers tap the trunk
+closer to the pin, so their branches are delayed to arrive with the banks'
+registers at about 600 ps, within the 120 ps skew. Both figures are estimates
+until the flat timing script measures them on the routed design.
+
+Credits
+~~~~~~~
+
+A lock-class credit goes round a loop of about nine cycles, from the
+request entering the port register to the next request that it pays for.
+Seven operations a cycle over nine cycles need 7 x 9 = 63 requests in
+flight, which 16 engines with D = 4 would cover if every bank always had
+work. Hashed requests spread unevenly, so some banks sit idle while others
+hold a backlog. A cycle-level count of the loop, with keys spread evenly at
+random over the banks and one credit a cycle per engine, gives 6.9
+operations a cycle at D = 5 and 7.2 at D = 6. With a spine register added
+each way the loop grows to about eleven cycles, and the same count gives
+6.9 at D = 6 and 7.3 at D = 7. So D is at least 6, or 7 with the added
+register. These are estimates, and the workload run measures the figure at
+the chosen D. D was planned at 8 and is accepted from 2 to 10. Trial
+synthesis sets it to the value in that range, at or above the floor, whose
+bank comes nearest 33,000 cells. That is D = 10, the top of the range.
+
+The completion-class loop is shorter, about six cycles through the staging
+entries into the reorder buffer and back (an estimate). One release a cycle
+needs one completion a cycle from the sixteen engines together, which C = 1
+would cover on average. We take C = 2 for two reasons. A configuration
+access holds its credit until its answer leaves, and with C = 1 the thread
+waiting on it would block every completion of its engine. With C = 2, three
+engines completing at their full rate (3 x 2 / 6) already keep up with one
+release a cycle.
+
+An engine can be owed one answer for each of its 32 threads, since a thread
+has at most one waited request outstanding. Every rejected request holds
+its credit until its answer leaves, so at most D + C rejections are owed on
+top. The grant credits are therefore G = 32 + D + C, which is 44 at D = 10
+and C = 2.
+
+A bank holds four ingress credits for each end. To send one grant a cycle
+to one end, the loop from the bank's grant output register through the
+ingress FIFO and back to the bank's credit counter must take at most four
+cycles.
+
+Hot lock
+~~~~~~~~
+
+A single lock has two regimes under legal traffic. While requests for it
+wait in the bank's queues, the bank starts one of them every cycle, which
+is 1,000 operations per 1,000 cycles. In the top's hot-lock run this phase
+takes up to 512 acquires, one per context, and their releases. It is the
+phase that the hot-lock figure measures. Once the queues hold none, the
+lock moves at one handoff per grant round trip. That is about ten cycles
+from a release entering the port register to the new owner holding its
+grant (about six at the bank's ports), plus the owner's hold time h, so the
+lock sustains 1000 / (10 + h) handoffs per 1,000 cycles. A hold of 20
+cycles gives 33.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The cell counts of a bank and of the top at each D come from synthesis at
+the slow corner with the project's script, before scan and layout. The
+top's count leaves out the banks.
+
+==  ==========  =========
+D   Bank cells  Top cells
+==  ==========  =========
+2   5,178       not run
+6   9,333       not run
+8   11,249      56,225
+10  13,292      56,384
+==  ==========  =========
+
+Even at D = 10 a bank is 40% of the planned 33,000 cells, while the top is
+60% over its 35,000. Nothing is padded or cut to meet the plan: the planned
+size is corrected to about 13,300 cells a bank and 56,400 at the top, or
+about 163,000 in all against the requirement's estimate of 300,000. Both
+levels stay within the locked ceilings (66,000 and 70,000). The top's count
+is led by the engine ports (17,400 cells, of which the rejection storage of
+D + C entries takes 9,300), the grant merges (11,300), the completion stage
+(10,900) and the reorder buffer (10,200).
+
+Verification
+------------
+
+The benches check the RTL against this specification through a
+transaction-level reference model. Two Murphi models are run by
+``make model``. The protocol model covers the messages between
+engines and the TSU (requests, credits, grants and rejections), where a
+message that a state does not expect is an error. The pipeline model runs
+the bank pipeline cycle by cycle with the lock table, both waiter tables,
+the P2 and P3 bypasses, the same-edge read and the two stalls, and nothing
+else. Both check ownership, wake tags, waiter order and deadlock, at the
+smallest size at which requests collide. Each counterexample becomes a
+directed case in a bench.
+
+The reference model, ``tb/tsu_ref_pkg.sv``, holds the hash, the locks with
+their nesting counts and waiter lists, the credits, the reorder buffer and
+the configuration registers. The benches compare every grant, credit,
+traffic manager transfer, retired number and error bit with it, in order
+where the interface fixes the order and as a set where it leaves the order
+free.
+
+Two self-checking benches are written from this specification by someone
+other than the RTL's author. ``tsu_bank_tb`` drives a bank's ports and is
+used for the bank's sign-off and for fast gate-level runs. ``tsu_tb`` drives
+the top. A figure is printed as a line ``FIGURE name value``.
+
+.. table:: Runs of tsu_bank_tb (``+test=NAME``)
+
+   ==========================  =============================================
+   Run                         What it drives and checks
+   ==========================  =============================================
+   ``hot_lock``                All lanes on one lock while its requests wait
+                               in the queues.
+   ``release_behind_release``  A release right behind a handoff release on
+                               one lock.
+   ``word_pairs``              The two locks of one memory word one, two and
+                               three cycles apart.
+   ``nesting``                 Up to four holds, a fifth is an error, and
+                               the lock passes after the last release.
+   ``errors``                  Releases by non-owners and of free locks,
+                               invalid operations, the error pulses.
+   ``backpressure``            Ingress credits withheld at one end while the
+                               other end flows.
+   ``reset``                   Reset in mid-traffic and at the minimum
+                               length from a random state, the table clear,
+                               a request in the first cycle after reset.
+   ``random``                  Random traffic on a few locks.
+   ==========================  =============================================
+
+.. table:: Runs of tsu_tb (``+test=NAME``)
+
+   ================  =======================================================
+   Run               What it drives and checks
+   ================  =======================================================
+   ``workload``      Hashed keys, every engine busy, no skips. Gives the
+                     activity for power.
+   ``hot_lock``      All 512 contexts on one key.
+   ``latency``       An uncontended acquire on each of the 128 engine and
+                     bank pairs.
+   ``reset``         Reset in mid-traffic and at 5 cycles from a random
+                     state, no port moving before cycle R, a request after
+                     the first credit, a skip in the first cycle of
+                     ``dsp_skip_ready``.
+   ``errors``        Malformed requests of each class, a second waited
+                     request, release and completion errors, each credit on
+                     its own class.
+   ``config``        Every register, the sequence base written with the
+                     buffer empty and not empty, read-only and unused
+                     addresses.
+   ``rob``           Completions out of order, skips, completions outside
+                     the window and onto filled entries, ``tm_ready`` held
+                     low, the dispatcher's window rule.
+   ``backpressure``  One engine's grant credits withheld for a long
+                     interval.
+   ``nested``        Aliasing keys, and random nested locks in increasing
+                     (bank, lock index) order under a watchdog.
+   ================  =======================================================
+
+.. table:: Figures
+
+   ===========================  ================================================
+   Run                          Figures
+   ===========================  ================================================
+   ``hot_lock``, both benches   ``hot_lock_ops_per_kcycle``
+   ``workload``                 ``lock_ops_per_kcycle``, ``releases_per_kcycle``
+   ``latency``                  ``latency_min_cycles``, ``latency_max_cycles``
+   ===========================  ================================================
+
+The hot-lock figure counts the operations started on the hot lock per 1,000
+cycles, over the cycles in which requests for it wait in the bank. The
+latency run expects nine cycles on every pair.
+
+Both workload figures are measured over one window of at least 50,000
+cycles, which starts once completed entries wait in the reorder buffer with
+``tm_ready`` high. The release figure counts transfers to the traffic
+manager in that window. The buffer can hold at most 512 entries ahead of
+the drain, so over 50,000 cycles a backlog can lift the release figure by
+no more than about 10 per 1,000 cycles.
