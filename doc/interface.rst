@@ -230,7 +230,9 @@ is reset.
 
 * Lock-class credits. The TSU returns D of them after its reset. A lock-class
   request holds its credit until it leaves its bank queue, or, if it is
-  rejected or malformed, until the port has dealt with it.
+  rejected or malformed and answered, until its answer leaves the grant port
+  register. A malformed request that is not answered returns its credit as
+  soon as the port has dropped it.
 * Completion-class credits. The TSU returns C of them after its reset. A
   completion is held until it is written into the reorder buffer, a
   configuration access until its answer leaves the grant port register.
@@ -303,12 +305,12 @@ complete request with sequence number s and descriptor d writes entry s if
 (s - head) modulo 65536 is below 512 and the entry is empty. The entry at the
 head drains as soon as it is filled: a completed entry is offered on ``tm_``
 with ``tm_data`` = {s, d}, a skipped one is not offered. Each entry that
-drains, completed or skipped, is reported on ``dsp_retire_`` in the cycle
-after its entry is freed, and the head moves on by one. A completed entry
-moves into an output queue of three packets in front of ``tm_``, so its
-number can be reported up to three cycles before its transfer. Numbers are
-always reported in sequence order, and the buffer drains at most one entry a
-cycle.
+drains, completed or skipped, is reported on ``dsp_retire_`` from the edge
+at which its entry is freed, and the head moves on by one. A completed entry
+moves into an output queue of three packets in front of ``tm_``, so when its
+number is reported at most two earlier packets are still to be transferred
+ahead of it. Numbers are always reported in sequence order, and the buffer
+drains at most one entry a cycle.
 
 A completion or a skip outside the window, or onto a filled entry, changes
 nothing. It sets its bit in the error status, and its sequence number is
