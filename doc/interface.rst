@@ -508,3 +508,13 @@ bank may send a grant to an end only against a credit, and holds four
 credits for each end when it leaves reset. A request on lane e is sent only
 while engine e has a free entry in this bank's queue, which the top ensures
 through the engine's lock-class credits.
+
+The bank registers ``rst_n`` through two stages of its own, so its reset
+must be at least three cycles long at the bank's pin. It raises
+``init_done`` 130 cycles after ``rst_n`` is first sampled high (two reset
+stages and 128 clear cycles), and starts no operation before. Uncontended, a
+request whose valid is at the pin before edge t leaves its queue with a
+``req_deq`` pulse after edge t+3, and its grant, or its ``err_`` pulse,
+appears after edge t+5. ``req_deq`` pulses in issue order, at most one bit a
+cycle. The arbiter gives engine 0 first priority after reset and then
+rotates its priority past each winner.
