@@ -28,7 +28,7 @@ module tsu_grant_fifo (
   reg [2:0]  count;
   reg [2:0]  credits;
   reg [25:0] head;
-  reg [25:0] sent;
+  reg [27:0] sent;
   wire [4*26-1:0] entries;
 
   // A grant goes straight to the output register when nothing is stored ahead of it.
@@ -108,11 +108,14 @@ module tsu_grant_fifo (
     .gated_clk   (output_clk)
   );
 
+  // The bank sends only kinds 0 and 1, so the upper two kind bits are always zero. They still come
+  // from the output register, so that the top's timing view of the bank has an arc to every bit.
+  wire [25:0] leaving = stored ? head : write_data;
+
   always @(posedge output_clk) begin
-    sent <= stored ? head : write_data;
+    sent <= {leaving[25:22], 2'b00, leaving[21:0]};
   end
 
-  // The error bit is the low bit of the kind, whose upper two bits are always zero and have no register.
-  assign gnt_data = {sent[25:22], 2'b00, sent[21:0]};
+  assign gnt_data = sent;
 
 endmodule
