@@ -29,6 +29,9 @@ SYNTH_SLVT_MAX_PCT := 35
 SYNTH_LIBS := $(SLOW_LIBS)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFF*_ASAP7_75t_SL
 
-# Layout keeps the same cells out, and may size the scan flops and clock gates within LVT.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL \
+# Layout keeps the same cells out, and may size the scan flops and clock gates within LVT. The
+# weak xp cells stay out but for the HB delay cells, which pad a hold path with one cell where
+# it takes five or more buffers.
+LAYOUT_WEAK_CELLS := $(foreach prefix,A F HA I M N O X,$(prefix)*xp*_ASAP7*)
+LAYOUT_DONT_USE := *x1p*_ASAP7* $(LAYOUT_WEAK_CELLS) DFFHQx4* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL \
   ICG*_ASAP7_75t_SL
