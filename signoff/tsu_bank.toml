@@ -42,3 +42,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "nothing in the bank depends on test mode: its clock gates take scan_en as their test enable and its reset is synchronous with no bypass. The port keeps the bank's test interface the same as the top's, which drives it into every bank"
