@@ -87,3 +87,17 @@ check-floorplan-selftest: $(BANK_BUILD)/place/place.odb
 	done < $(selftest_case)/expected_failures.txt; \
 	if [ $$missing -ne 0 ]; then exit 1; fi
 	@echo "selftest: the bad copy failed as expected"
+
+# Share of SLVT cells in the final netlists, against the Vt mix's limit
+CHECK_SLVT_MAX_PCT = $(SYNTH_SLVT_MAX_PCT)
+
+.PHONY: check-vt check-vt-selftest
+
+check-vt: $(BANK_BUILD)/final/final.odb $(TOP_BUILD)/final/$(TOP_DESIGN).odb
+	@python3 scripts/check_vt.py --limit-pct $(CHECK_SLVT_MAX_PCT) $(BANK_BUILD)/final/$(BANK_TOP).v \
+	  $(TOP_BUILD)/final/$(TOP_DESIGN).v
+
+check-vt-selftest:
+	@if python3 scripts/check_vt.py --limit-pct $(CHECK_SLVT_MAX_PCT) tests/cases/vt_over/netlist.v; then \
+	  echo "selftest: the check passed a netlist over the limit"; exit 1; fi
+	@echo "selftest: the netlist over the limit failed as expected"
