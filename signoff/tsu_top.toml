@@ -1,6 +1,6 @@
 # Top: engine ports, hashing, spine, grant merge, reorder buffer, and the
 # eight hardened banks
-include = "signoff/tsu_top.limits.toml"
+include = ["signoff/tsu_top.limits.toml", "signoff/tsu_top.sources.toml"]
 design = "designs/tsu_top.json"
 patience = 3
 
@@ -24,6 +24,7 @@ model = ["rtl/sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "tsu_bank"
 lef = "build/tsu_bank/abstract/tsu_bank.lef"
+gds = "build/tsu_bank/final/tsu_bank.gds"
 lib = { slow = "build/tsu_bank/abstract/tsu_bank_slow.lib", fast = "build/tsu_bank/abstract/tsu_bank_fast.lib", typical = "build/tsu_bank/abstract/tsu_bank_typical.lib" }
 
 [[inserted]]
