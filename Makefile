@@ -7,15 +7,17 @@ include flow/flow.mk
 include flow/top.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/flat.mk
 include tools/sim.mk
 
-.PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top picture
+.PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top power-sources picture
 
 help:
 	@echo "make test       what CI runs: sign-off of sources and benches, the flow, equivalence, checks"
 	@echo "make model      the two Murphi models (outside CI)"
 	@echo "make sim        both benches in the simulator, four-state"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make own-checks the project's own checks: flat timing, floorplan and scan, Vt share, with self-tests"
 	@echo "make picture    the layout pictures in doc/images"
 
 test:
@@ -40,3 +42,30 @@ picture: build/tsu_top/final/tsu_top.def build/tsu_bank/final/tsu_bank.def
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  PICTURE_DEF=build/tsu_bank/final/tsu_bank.def PICTURE_RESOLUTION=0.3 PICTURE_OUT=$(CURDIR)/doc/images/tsu_bank.png \
 	  openroad -exit -no_init -no_splash scripts/picture.tcl > build/picture_bank.log 2>&1
+
+# Feed points of the top's supplies on M7 at the chip grid's pitch, for the static drop check
+CHIP_GRID_PITCH_UM := 40
+
+power-sources: build/tsu_top/final/tsu_top.def
+	python3 scripts/power_sources.py --def $< --layer M7 --pitch $(CHIP_GRID_PITCH_UM) \
+	  --out signoff/tsu_top.sources.toml
+
+# Whole sign-off: each level rebuilt to GDS, the bank first since the top reads its views and
+# its run, both modes in each run, then the project's own checks
+SIGNOFF_JOBS ?= 8
+
+signoff-bank: bank
+	signoff run signoff/tsu_bank.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-gds signoff-bank
+	signoff run signoff/tsu_top.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top
+	$(MAKE) -k own-checks
+
+# The project's own checks of what sign-off does not measure, each beside its self-test
+OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest
+
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
+
