@@ -53,11 +53,11 @@ set_output_delay {*}$outside -min 0 $other_outputs
 
 # Test ports in the flow
 if {[info exists ::env(FLOW_FREE_TEST_CONTROLS)]} {
-  # The test ports only move in test, which the shift mode times at 10 ns with 4 ns outside.
-  # We bound them by that 6 ns here, on top of the 475 ps outside set above, so that repair
-  # still buffers their nets but spends nothing on a one-cycle crossing that function never makes.
-  set_max_delay 6475 -from [get_ports {scan_en test_mode scan_in*}]
-  set_max_delay 6475 -to [get_ports scan_out*]
+  # Scan enable and test mode only move in test, which the shift mode times at 10 ns with 4 ns
+  # outside. We bound them by that 6 ns here, on top of the 475 ps outside set above, so that
+  # repair still builds their buffer trees. Scan inputs and outputs keep the functional budget,
+  # since sign-off times their paths through the scan pins in function too.
+  set_max_delay 6475 -from [get_ports {scan_en test_mode}]
   # Both sign-off modes hold scan enable and test mode constant, so their paths have no hold
   # check there, and padding them here would only add cells. The chains keep their hold checks.
   set_false_path -hold -from [get_ports {scan_en test_mode}]
