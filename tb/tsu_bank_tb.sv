@@ -88,10 +88,23 @@ module tsu_bank_tb;
   int max_cycles;
   int cycle;
 
+  // Directed case in progress, and the one chosen by +case= (all when empty)
+  string case_choice;
+  string current_case;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= ERROR_LIMIT)
-      $display("ERROR cycle %0d: %s", cycle, message);
+      $display("ERROR cycle %0d (%s): %s", cycle, current_case, message);
+  endfunction
+
+  function automatic bit run_case(string name);
+    if (case_choice != "" && case_choice != name)
+      return 0;
+    current_case = name;
+    $display("CASE %s from cycle %0d", name, cycle);
+    clear_bins();
+    return 1;
   endfunction
 
   // Requests of each engine, first in the bench (stimulus) and then in the
@@ -158,6 +171,38 @@ module tsu_bank_tb;
   tsu_lock_outcome_e last_outcome[int];
   int behind_handoff[4];
   int pair_distance[4];
+
+  // Recent operations that wrote their lock word, for the bypass timing
+  typedef struct {
+    int cycle;
+    int lock;
+    tsu_lock_outcome_e outcome;
+    int waiters_before;
+  } writer_t;
+
+  writer_t recent_writers[$];
+
+  // Timing reached at the ports, counted over every issue. Each bin names
+  // the newest earlier writer of the same memory word within three issues.
+  int same_word[4][2];
+  int carried[3][3];
+  int enqueue_handoff[4][3];
+  int handoff_next[4][2];
+
+  // Grant FIFO of each end, rebuilt from req_deq and the grant outputs. A
+  // ring indexed by cycle modulo 4 keeps what each issue reserves and
+  // answers, so P0, P1 and P2 can be read back.
+  int fifo_fill[2];
+  int ring_reserve[4][2];
+  bit ring_answer[4][2];
+  bit ring_error[4][2];
+  int fifo_pushes[2];
+  int full_at[2][4];
+  int error_stored_at[2][4];
+  bit room_before[2];
+  int in_flight_before[2];
+  bit init_before;
+  int throttle_full[2][4];
   int hot_lock;
   int hot_sampled[$];
   int hot_issued[$];
@@ -193,6 +238,19 @@ module tsu_bank_tb;
       answer_seen[c] = 0;
     last_issue.delete();
     last_outcome.delete();
+    recent_writers.delete();
+    foreach (fifo_fill[i]) begin
+      fifo_fill[i] = 0;
+      fifo_pushes[i] = 0;
+      room_before[i] = 1;
+      in_flight_before[i] = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        ring_reserve[slot][i] = 0;
+        ring_answer[slot][i] = 0;
+        ring_error[slot][i] = 0;
+      end
+    end
+    init_before = 0;
     init_seen = 0;
     init_missing_reported = 0;
   endfunction
@@ -206,6 +264,8 @@ module tsu_bank_tb;
     expected_grant_t expected;
     int partner;
     int distance;
+    int waiting[$];
+    int side;
     if (in_bank[engine].size() == 0) begin
       fail($sformatf("req_deq[%0d] with no request of engine %0d in the bank", engine, engine));
       return;
@@ -224,7 +284,9 @@ module tsu_bank_tb;
           fail($sformatf("engine %0d passed over by %0d issues", e, PASSED_OVER_MAX));
       end
 
+    model.waiters(0, item.lock, waiting);
     result = model.apply(0, item.lock, item.context_id, item.op, item.tag);
+    note_bypass(item, result.outcome, waiting.size());
     if (trace)
       $display("TRACE cycle %0d issue engine %0d context %0d op %0d lock %0d tag %h sampled %0d: %s",
                cycle, engine, item.context_id, item.op, item.lock, item.tag, item.sampled,
@@ -261,10 +323,95 @@ module tsu_bank_tb;
     if (result.answer) begin
       expected.grant = tsu_lock_table::bank_grant(result);
       expected.issued = cycle;
-      if (tsu_hash::is_north(tsu_hash::engine_of(result.context_id)))
-        expected_grants[NORTH].push_back(expected);
-      else
-        expected_grants[SOUTH].push_back(expected);
+      side = tsu_hash::is_north(tsu_hash::engine_of(result.context_id)) ? NORTH : SOUTH;
+      expected_grants[side].push_back(expected);
+      ring_answer[cycle % 4][side] = 1;
+      ring_error[cycle % 4][side] = result.kind == KIND_ERROR;
+    end
+
+    // An acquire holds an entry at its own end, a release at both
+    side = tsu_hash::is_north(engine) ? NORTH : SOUTH;
+    if (item.op == LANE_ACQUIRE)
+      ring_reserve[cycle % 4][side] = 1;
+    if (item.op == LANE_RELEASE) begin
+      ring_reserve[cycle % 4][NORTH] = 1;
+      ring_reserve[cycle % 4][SOUTH] = 1;
+    end
+  endfunction
+
+  function automatic void clear_bins();
+    for (int d = 0; d < 4; d++) begin
+      for (int i = 0; i < 2; i++) begin
+        same_word[d][i] = 0;
+        handoff_next[d][i] = 0;
+        throttle_full[i][d] = 0;
+      end
+      for (int n = 0; n < 3; n++)
+        enqueue_handoff[d][n] = 0;
+    end
+    foreach (carried[d, g])
+      carried[d][g] = 0;
+    foreach (full_at[i, slot]) begin
+      full_at[i][slot] = 0;
+      error_stored_at[i][slot] = 0;
+    end
+  endfunction
+
+  function automatic bit writes_word(tsu_lock_outcome_e outcome);
+    return outcome inside {LOCK_GRANT, LOCK_HOLD, LOCK_QUEUED, LOCK_COUNT_DOWN, LOCK_HANDOFF,
+                           LOCK_FREED};
+  endfunction
+
+  // Bins of the operation against the newest writers of its memory word.
+  // The writer one issue ahead is still in P2 and the one two ahead in P3.
+  function automatic void note_bypass(lane_item_t item, tsu_lock_outcome_e outcome,
+                                      int waiters_before);
+    writer_t writer;
+    int newest;
+    int older;
+    int distance;
+    int gap;
+    bit same;
+    while (recent_writers.size() > 0 && cycle - recent_writers[0].cycle > 6)
+      void'(recent_writers.pop_front());
+    newest = -1;
+    for (int i = recent_writers.size() - 1; i >= 0 && newest < 0; i--)
+      if (recent_writers[i].lock / 2 == item.lock / 2)
+        newest = i;
+
+    if (newest >= 0 && !item.op[1]) begin
+      distance = cycle - recent_writers[newest].cycle;
+      same = recent_writers[newest].lock == item.lock;
+      if (distance <= 3) begin
+        same_word[distance][same]++;
+        if (recent_writers[newest].outcome == LOCK_HANDOFF &&
+            recent_writers[newest].waiters_before >= 2)
+          handoff_next[distance][same]++;
+        if (same && recent_writers[newest].outcome == LOCK_QUEUED && outcome == LOCK_HANDOFF)
+          enqueue_handoff[distance][recent_writers[newest].waiters_before < 2 ?
+                                    recent_writers[newest].waiters_before : 2]++;
+      end
+
+      // Our own half, as carried by the other half's writer
+      if (!same && distance <= 2) begin
+        older = -1;
+        for (int i = newest - 1; i >= 0 && older < 0; i--)
+          if (recent_writers[i].lock / 2 == item.lock / 2)
+            older = i;
+        if (older >= 0 && recent_writers[older].lock == item.lock) begin
+          gap = recent_writers[newest].cycle - recent_writers[older].cycle;
+          if (gap <= 2)
+            carried[distance][gap]++;
+        end
+      end
+    end
+
+    if (writes_word(outcome)) begin
+      writer.cycle = cycle;
+      writer.lock = item.lock;
+      writer.outcome = outcome;
+      writer.waiters_before = waiters_before;
+      recent_writers.push_back(writer);
     end
   endfunction
 
@@ -359,6 +506,12 @@ module tsu_bank_tb;
       fail($sformatf("req_deq %b issues more than one request in a cycle", req_deq));
     if (req_deq != 0 && !init_seen)
       fail("request issued before init_done");
+    check_throttle();
+    for (int slot_side = 0; slot_side < 2; slot_side++) begin
+      ring_reserve[cycle % 4][slot_side] = 0;
+      ring_answer[cycle % 4][slot_side] = 0;
+      ring_error[cycle % 4][slot_side] = 0;
+    end
     for (int e = 0; e < ENGINES; e++)
       if (req_deq[e])
         issue(e);
@@ -373,6 +526,57 @@ module tsu_bank_tb;
       take_grant(NORTH, gnt_n_data);
     if (gnt_s_valid)
       take_grant(SOUTH, gnt_s_data);
+    update_fifos();
+  endfunction
+
+  // The arbiter's decision shows on req_deq one cycle after the cycle it
+  // saw. It must issue exactly when a queue head is ready, the table is
+  // clear and both FIFOs have an entry beyond the grants stored and those
+  // of P0 to P2.
+  function automatic void check_throttle();
+    bit ready;
+    ready = 0;
+    foreach (in_bank[e])
+      if (in_bank[e].size() > 0 && in_bank[e][0].sampled <= cycle - 3)
+        ready = 1;
+    if (req_deq != 0 && !(room_before[NORTH] && room_before[SOUTH]))
+      fail($sformatf("issue with no free grant FIFO entry: north %0d stored %0d in flight, south %0d stored %0d in flight",
+                     fifo_fill[NORTH], in_flight_before[NORTH], fifo_fill[SOUTH],
+                     in_flight_before[SOUTH]));
+    if (req_deq == 0 && ready && init_before && room_before[NORTH] && room_before[SOUTH])
+      fail("a ready queue head was held back with room at both ends");
+    if (req_deq == 0 && ready && init_before)
+      foreach (room_before[i])
+        if (!room_before[i])
+          throttle_full[i][in_flight_before[i]]++;
+  endfunction
+
+  // A grant of the issue seen three cycles ago enters the FIFO, and a grant
+  // seen now has left it. One that enters an empty FIFO as a grant leaves
+  // goes straight to the output register, and every other one is stored at
+  // the write pointer, counted here as the number of stores.
+  function automatic void update_fifos();
+    bit enter;
+    bit leave;
+    foreach (fifo_fill[i]) begin
+      enter = ring_answer[(cycle + 1) % 4][i];
+      leave = i == NORTH ? gnt_n_valid : gnt_s_valid;
+      if (enter && !(leave && fifo_fill[i] == 0)) begin
+        if (ring_error[(cycle + 1) % 4][i])
+          error_stored_at[i][fifo_pushes[i] % 4]++;
+        fifo_pushes[i]++;
+      end
+      fifo_fill[i] += int'(enter) - int'(leave);
+      if (fifo_fill[i] == 4)
+        full_at[i][fifo_pushes[i] % 4]++;
+      if (fifo_fill[i] < 0 || fifo_fill[i] > 4)
+        fail($sformatf("%s grant FIFO at %0d entries", i == NORTH ? "north" : "south",
+                       fifo_fill[i]));
+      in_flight_before[i] = ring_reserve[cycle % 4][i] + ring_reserve[(cycle + 3) % 4][i] +
+                            int'(ring_answer[(cycle + 2) % 4][i]);
+      room_before[i] = fifo_fill[i] + in_flight_before[i] < 4;
+    end
+    init_before = init_done;
   endfunction
 
   function automatic void credit_in();
@@ -866,9 +1070,21 @@ module tsu_bank_tb;
     $display("FIGURE hot_lock_ops_per_kcycle %0d", hot_issued.size() * 1000 / waiting_cycles);
   endtask
 
+  // Operations right behind a handoff, and a handoff right behind an enqueue
+  task automatic test_release_behind_release();
+    if (run_case("handoff_chain"))
+      handoff_chain();
+    if (run_case("behind_handoff"))
+      behind_handoff_releases();
+    if (run_case("enqueue_handoff"))
+      enqueue_then_handoff();
+    if (run_case("handoff_next"))
+      handoff_then_next();
+  endtask
+
   // The new owner releases right behind the release that handed it the
   // lock, at issue distances 0 to 3, from one engine and from two.
-  task automatic test_release_behind_release();
+  task automatic handoff_chain();
     int lock;
     int chain[$];
     int engine_a;
@@ -907,6 +1123,14 @@ module tsu_bank_tb;
       wait_quiet(1000);
       free_all_locks();
     end
+    for (int d = 1; d < 4; d++)
+      expect_bin($sformatf("release %0d behind a handoff from two or more waiters", d),
+                 handoff_next[d][1]);
+  endtask
+
+  task automatic behind_handoff_releases();
+    int lock;
+    int start;
 
     // A non-owner and the old owner right behind a handoff
     for (int distance = 0; distance < 4; distance++) begin
@@ -958,8 +1182,121 @@ module tsu_bank_tb;
              behind_handoff[1], behind_handoff[2], behind_handoff[3]);
   endtask
 
-  // Each lock of a memory word (2k and 2k + 1) gets one operation, at issue
-  // distances 1 to 3, for every pair of the ten operation kinds.
+  function automatic void expect_bin(string what, int count);
+    if (count == 0)
+      fail($sformatf("never reached: %s", what));
+  endfunction
+
+  // An acquire queues on a held lock and the owner's last release follows
+  // one, two or three issues later, behind zero to three earlier waiters.
+  // With no earlier waiter the handoff reads the TAG entry that the enqueue
+  // has just written, and with one it reads the NEXT entry.
+  task automatic enqueue_then_handoff();
+    int scenario;
+    int lock;
+    int owner;
+    int newcomer;
+    int engine_owner;
+    int engine_waiters;
+    int engine_new;
+    int start;
+    scenario = 0;
+    for (int distance = 1; distance < 4; distance++)
+      for (int ahead = 0; ahead < 4; ahead++)
+        for (int shared = 0; shared < 2; shared++) begin
+          lock = (600 + 11 * scenario) % LOCKS;
+          engine_owner = (3 * scenario) % ENGINES;
+          engine_waiters = (engine_owner + 5) % ENGINES;
+          engine_new = shared == 1 ? engine_owner : (engine_owner + 9) % ENGINES;
+          owner = context_of(engine_owner, 0);
+          newcomer = context_of(engine_new, 9);
+          acquire(owner, lock);
+          wait_quiet(400);
+          for (int w = 0; w < ahead; w++)
+            acquire(context_of(engine_waiters, 1 + w), lock);
+          wait_quiet(400);
+          start = cycle + 2;
+          send(newcomer, LANE_ACQUIRE, lock, new_tag(), start);
+          send(owner, LANE_RELEASE, lock, new_tag(), start + distance);
+          wait_quiet(400);
+          free_all_locks();
+          scenario++;
+        end
+    for (int d = 1; d < 4; d++)
+      for (int n = 0; n < 3; n++)
+        expect_bin($sformatf("handoff %0d behind an enqueue with %0d waiters ahead", d, n),
+                   enqueue_handoff[d][n]);
+    $display("SUMMARY handoff behind an enqueue at distance 1, 2, 3 (0, 1, 2+ waiters ahead): %0d %0d %0d, %0d %0d %0d, %0d %0d %0d",
+             enqueue_handoff[1][0], enqueue_handoff[1][1], enqueue_handoff[1][2],
+             enqueue_handoff[2][0], enqueue_handoff[2][1], enqueue_handoff[2][2],
+             enqueue_handoff[3][0], enqueue_handoff[3][1], enqueue_handoff[3][2]);
+  endtask
+
+  // A handoff from two or three waiters, whose new head comes from the NEXT
+  // read in P2, and then an operation on the word one, two or three issues
+  // later: the new owner's release, an enqueue, the old owner's release, a
+  // further hold, an operation on the other half before the new owner's
+  // release, or an enqueue right before it.
+  task automatic handoff_then_next();
+    int scenario;
+    int lock;
+    int owner;
+    int first;
+    int newcomer;
+    int engine_owner;
+    int engine_waiters;
+    int engine_other;
+    int start;
+    int when;
+    scenario = 0;
+    for (int distance = 1; distance < 4; distance++)
+      for (int ahead = 2; ahead < 4; ahead++)
+        for (int follow = 0; follow < 6; follow++) begin
+          lock = (130 + 13 * scenario) % LOCKS;
+          engine_owner = (5 * scenario) % ENGINES;
+          engine_waiters = (engine_owner + 3) % ENGINES;
+          engine_other = (engine_owner + 8) % ENGINES;
+          owner = context_of(engine_owner, 0);
+          first = context_of(engine_waiters, 1);
+          newcomer = context_of(engine_other, 20);
+          acquire(owner, lock);
+          wait_quiet(400);
+          for (int w = 0; w < ahead; w++)
+            acquire(context_of(engine_waiters, 1 + w), lock);
+          wait_quiet(400);
+          start = cycle + 2;
+          when = start + distance;
+          send(owner, LANE_RELEASE, lock, new_tag(), start);
+          case (follow)
+            0: send(first, LANE_RELEASE, lock, new_tag(), when);
+            1: send(newcomer, LANE_ACQUIRE, lock, new_tag(), when);
+            2: send(owner, LANE_RELEASE, lock, new_tag(), when);
+            3: send(first, LANE_ACQUIRE, lock, new_tag(), when);
+            4: begin
+              send(newcomer, LANE_ACQUIRE, lock ^ 1, new_tag(), when);
+              send(first, LANE_RELEASE, lock, new_tag(), when + 1);
+            end
+            default: begin
+              send(newcomer, LANE_ACQUIRE, lock, new_tag(), when);
+              send(first, LANE_RELEASE, lock, new_tag(), when + 1);
+            end
+          endcase
+          wait_quiet(400);
+          free_all_locks();
+          scenario++;
+        end
+    for (int d = 1; d < 4; d++) begin
+      expect_bin($sformatf("same lock %0d behind a handoff from two or more waiters", d),
+                 handoff_next[d][1]);
+      expect_bin($sformatf("other half %0d behind a handoff from two or more waiters", d),
+                 handoff_next[d][0]);
+    end
+    $display("SUMMARY behind a handoff from two or more waiters at distance 1, 2, 3 (same lock, other half): %0d %0d, %0d %0d, %0d %0d",
+             handoff_next[1][1], handoff_next[1][0], handoff_next[2][1], handoff_next[2][0],
+             handoff_next[3][1], handoff_next[3][0]);
+  endtask
+
+  // Operation kinds of the word and lock pairs
   localparam int KINDS = 10;
 
   // Lock state for an operation kind, then the operation itself
@@ -995,7 +1332,19 @@ module tsu_bank_tb;
     endcase
   endfunction
 
+  // Pairs over the two halves of a word and on one lock, and chains over both halves
   task automatic test_word_pairs();
+    if (run_case("word_pairs"))
+      word_pairs();
+    if (run_case("same_lock"))
+      same_lock_pairs();
+    if (run_case("carried_half"))
+      carried_half();
+  endtask
+
+  // Each lock of a memory word (2k and 2k + 1) gets one operation, at issue
+  // distances 1 to 3, for every pair of the ten operation kinds.
+  task automatic word_pairs();
     int scenario;
     int word;
     int first_lock;
@@ -1008,7 +1357,7 @@ module tsu_bank_tb;
       for (int kind_x = 0; kind_x < KINDS; kind_x++)
         for (int kind_y = 0; kind_y < KINDS; kind_y++) begin
           word = (scenario * 7) % (LOCKS / 2);
-          first_lock = 2 * word + scenario % 2;
+          first_lock = 2 * word + (scenario / 4) % 2;
           second_lock = first_lock ^ 1;
           engine_x = scenario % ENGINES;
           engine_y = (engine_x + 1 + scenario % (ENGINES - 1)) % ENGINES;
@@ -1022,11 +1371,125 @@ module tsu_bank_tb;
           free_all_locks();
           scenario++;
         end
-    for (int d = 1; d < 4; d++)
+    for (int d = 1; d < 4; d++) begin
       if (pair_distance[d] == 0)
         fail($sformatf("no word pair issued %0d cycles apart", d));
-    $display("SUMMARY word pairs at distance 1, 2, 3: %0d %0d %0d",
-             pair_distance[1], pair_distance[2], pair_distance[3]);
+      expect_bin($sformatf("other half %0d behind a write of the word", d), same_word[d][0]);
+    end
+    $display("SUMMARY word pairs at distance 1, 2, 3: %0d %0d %0d, behind a write of the other half: %0d %0d %0d",
+             pair_distance[1], pair_distance[2], pair_distance[3], same_word[1][0],
+             same_word[2][0], same_word[3][0]);
+  endtask
+
+  // Second operation on a lock after a pair_operation on it. No context
+  // sends an acquire while it waits.
+  function automatic void follow_operation(int follow, int kind, int lock, int engine,
+                                           int fresh_engine, int when);
+    int owner;
+    int waiter;
+    int other;
+    int fresh;
+    owner = context_of(engine, 0);
+    waiter = context_of(engine, 1);
+    other = context_of(engine, 2);
+    fresh = context_of(fresh_engine, 3);
+    case (follow)
+      0: send(fresh, LANE_ACQUIRE, lock, new_tag(), when);
+      1: send(owner, LANE_RELEASE, lock, new_tag(), when);
+      2: send(other, LANE_RELEASE, lock, new_tag(), when);
+      3: send(waiter, LANE_RELEASE, lock, new_tag(), when);
+      4: send(owner, LANE_ACQUIRE, lock, new_tag(), when);
+      default:
+        if (kind == 3)
+          send(fresh, LANE_RELEASE, lock, new_tag(), when);
+        else
+          send(other, LANE_ACQUIRE, lock, new_tag(), when);
+    endcase
+  endfunction
+
+  // Two operations on one lock one, two and three issues apart, the first
+  // of every kind. Every other case puts writes of other words between
+  // them, so the P2 bypass must miss on the word.
+  task automatic same_lock_pairs();
+    int scenario;
+    int lock;
+    int engine;
+    int fresh_engine;
+    int filler_engine;
+    int start;
+    scenario = 0;
+    for (int distance = 1; distance < 4; distance++)
+      for (int kind = 0; kind < KINDS; kind++)
+        for (int follow = 0; follow < 6; follow++) begin
+          lock = 2 * ((scenario * 5) % (LOCKS / 2)) + (scenario / 4) % 2;
+          engine = scenario % ENGINES;
+          fresh_engine = (engine + 5) % ENGINES;
+          filler_engine = (engine + 11) % ENGINES;
+          pair_setup(kind, lock, engine);
+          wait_quiet(400);
+          start = cycle + 2;
+          pair_operation(kind, lock, engine, start);
+          if (scenario % 2 == 1)
+            for (int k = 1; k < distance; k++)
+              send(context_of(filler_engine, 4 + k), LANE_ACQUIRE, (lock + 2 * (40 + k)) % LOCKS,
+                   new_tag(), start + k);
+          follow_operation(follow, kind, lock, engine, fresh_engine, start + distance);
+          wait_quiet(400);
+          free_all_locks();
+          scenario++;
+        end
+    for (int d = 1; d < 4; d++)
+      expect_bin($sformatf("same lock %0d behind a write", d), same_word[d][1]);
+    $display("SUMMARY same lock at distance 1, 2, 3 behind a write: %0d %0d %0d",
+             same_word[1][1], same_word[2][1], same_word[3][1]);
+  endtask
+
+  // A write of one half, a write of the other half one or two issues later,
+  // and then an operation on the first half one or two issues after that.
+  // Where the second writer is the newer, its bypass copy carries the first
+  // half, which must already hold the first write.
+  task automatic carried_half();
+    int writers[6];
+    int scenario;
+    int word;
+    int first_lock;
+    int engine_x;
+    int engine_y;
+    int fresh_engine;
+    int kind_x;
+    int kind_y;
+    int start;
+    writers = '{0, 1, 3, 4, 5, 6};
+    scenario = 0;
+    for (int gap = 1; gap < 3; gap++)
+      for (int distance = 1; distance < 3; distance++)
+        for (int x = 0; x < 6; x++)
+          for (int y = 0; y < 6; y++) begin
+            kind_x = writers[x];
+            kind_y = writers[(x + y) % 6];
+            word = (scenario * 13 + 3) % (LOCKS / 2);
+            first_lock = 2 * word + (scenario / 4) % 2;
+            engine_x = scenario % ENGINES;
+            engine_y = (engine_x + 6) % ENGINES;
+            fresh_engine = (engine_x + 12) % ENGINES;
+            pair_setup(kind_x, first_lock, engine_x);
+            pair_setup(kind_y, first_lock ^ 1, engine_y);
+            wait_quiet(400);
+            start = cycle + 2;
+            pair_operation(kind_x, first_lock, engine_x, start);
+            pair_operation(kind_y, first_lock ^ 1, engine_y, start + gap);
+            follow_operation((scenario / 2) % 6, kind_x, first_lock, engine_x, fresh_engine,
+                             start + gap + distance);
+            wait_quiet(400);
+            free_all_locks();
+            scenario++;
+          end
+    for (int d = 1; d < 3; d++)
+      for (int g = 1; g < 3; g++)
+        expect_bin($sformatf("own half %0d behind the other half's write, %0d behind ours", d,
+                             g + d), carried[d][g]);
+    $display("SUMMARY own half carried by the other half's writer at distance 1, 2 (1, 2 before it): %0d %0d, %0d %0d",
+             carried[1][1], carried[1][2], carried[2][1], carried[2][2]);
   endtask
 
   // Holds up to four, a fifth that fails, and a lock that moves on only
@@ -1182,8 +1645,118 @@ module tsu_bank_tb;
     free_all_locks();
   endtask
 
-  // Grant credits withheld at each end, at both, and at random
+  // Grant FIFOs filled to the throttle, then credits withheld at random
   task automatic test_backpressure();
+    if (run_case("fifo_full"))
+      fifo_full();
+    if (run_case("credits_withheld"))
+      credits_withheld();
+  endtask
+
+  // Grants for one end, or for both, issued back to back while that end's
+  // credits are withheld, so its FIFO fills with grants still in P0 to P2.
+  // Releases that free a lock or hand it to the withheld end, and hold
+  // errors, go in between in the second variant. Before each burst, zero to
+  // three grants are stored and sent, so the FIFO fills at every position
+  // of its pointers.
+  task automatic fifo_full();
+    int ends[$];
+    int side;
+    int owners[$];
+    int handoff_owner;
+    int handoff_waiter;
+    int holder;
+    int engine;
+    int start;
+    int base;
+    for (int mode = 0; mode < 3; mode++)
+      for (int mixed = 0; mixed < 2; mixed++)
+        for (int offset = 0; offset < 4; offset++) begin
+          ends.delete();
+          if (mode != SOUTH)
+            ends.push_back(NORTH);
+          if (mode != NORTH)
+            ends.push_back(SOUTH);
+          base = 600 + 64 * (2 * mode + mixed);
+          owners.delete();
+          handoff_owner = context_of(mode == NORTH ? 12 : 4, 25);
+          handoff_waiter = context_of(mode == NORTH ? 1 : 9, 26);
+          holder = context_of(mode == SOUTH ? 13 : 5, 27);
+          if (mixed == 1) begin
+            for (int i = 0; i < 4; i++) begin
+              owners.push_back(context_of(2 * i + 8 * (i % 2), 24));
+              acquire(owners[i], 300 + i);
+            end
+            acquire(handoff_owner, 310);
+            repeat (MAX_HOLDS)
+              acquire(holder, 320);
+            wait_quiet(400);
+            acquire(handoff_waiter, 310);
+          end
+          wait_quiet(400);
+
+          // Pointers moved on
+          if (offset > 0) begin
+            foreach (ends[i])
+              withhold[ends[i]] = 1;
+            for (int i = 0; i < (4 + offset) * ends.size(); i++) begin
+              side = ends[i % ends.size()];
+              engine = (side == NORTH ? 0 : ENGINES / 2) + i / ends.size();
+              acquire(context_of(engine, 18), base + 32 + i);
+            end
+            wait_cycles(30);
+            foreach (ends[i])
+              withhold[ends[i]] = 0;
+            wait_quiet(400);
+          end
+
+          foreach (ends[i])
+            withhold[ends[i]] = 1;
+          start = cycle + 2;
+          if (mixed == 1)
+            for (int i = 1; i < 5; i++)
+              send(holder, LANE_ACQUIRE, 320, new_tag(), start + i);
+          for (int i = 0; i < 12; i++) begin
+            side = ends[i % ends.size()];
+            engine = (side == NORTH ? 0 : ENGINES / 2) + (i / 2) % 8;
+            send(context_of(engine, 10 + i / 2), LANE_ACQUIRE, base + 2 * i, new_tag(),
+                 start + i / 4);
+          end
+          if (mixed == 1) begin
+            foreach (owners[i])
+              release_lock(owners[i], 300 + i);
+            send(handoff_owner, LANE_RELEASE, 310, new_tag(), start + 2);
+          end
+          wait_cycles(60);
+          foreach (ends[i])
+            withhold[ends[i]] = 0;
+          wait_quiet(2000);
+          free_all_locks();
+        end
+    foreach (throttle_full[i, k])
+      expect_bin($sformatf("%s grant FIFO full with %0d operations in P0 to P2",
+                           i == NORTH ? "north" : "south", k), throttle_full[i][k]);
+    foreach (full_at[i, slot]) begin
+      expect_bin($sformatf("%s grant FIFO full at pointer %0d", i == NORTH ? "north" : "south",
+                           slot), full_at[i][slot]);
+      expect_bin($sformatf("%s hold error stored in entry %0d", i == NORTH ? "north" : "south",
+                           slot), error_stored_at[i][slot]);
+    end
+    $display("SUMMARY issues held back by a full grant FIFO with 0, 1, 2, 3 in flight: north %0d %0d %0d %0d, south %0d %0d %0d %0d",
+             throttle_full[NORTH][0], throttle_full[NORTH][1], throttle_full[NORTH][2],
+             throttle_full[NORTH][3], throttle_full[SOUTH][0], throttle_full[SOUTH][1],
+             throttle_full[SOUTH][2], throttle_full[SOUTH][3]);
+    $display("SUMMARY grant FIFO full at pointer 0, 1, 2, 3: north %0d %0d %0d %0d, south %0d %0d %0d %0d",
+             full_at[NORTH][0], full_at[NORTH][1], full_at[NORTH][2], full_at[NORTH][3],
+             full_at[SOUTH][0], full_at[SOUTH][1], full_at[SOUTH][2], full_at[SOUTH][3]);
+    $display("SUMMARY hold errors stored in entry 0, 1, 2, 3: north %0d %0d %0d %0d, south %0d %0d %0d %0d",
+             error_stored_at[NORTH][0], error_stored_at[NORTH][1], error_stored_at[NORTH][2],
+             error_stored_at[NORTH][3], error_stored_at[SOUTH][0], error_stored_at[SOUTH][1],
+             error_stored_at[SOUTH][2], error_stored_at[SOUTH][3]);
+  endtask
+
+  // Grant credits withheld at each end, at both, and at random
+  task automatic credits_withheld();
     agents_defaults();
     agent_locks.push_back(20);
     agent_locks.push_back(21);
@@ -1242,11 +1815,9 @@ module tsu_bank_tb;
 
   // Resets from a random start, at the minimum length, in mid-traffic and
   // in the clear, each followed by requests in the first cycle the bank
-  // takes
+  // takes, and resets right after a write
   task automatic test_reset();
-    int lengths[6];
     int released;
-    lengths = '{BANK_RESET_STAGES + 1, BANK_RESET_STAGES + 2, 7, BANK_RESET_STAGES + 1, 40, 11};
 
     // Random start state from random inputs before any reset
     checking = 0;
@@ -1263,6 +1834,16 @@ module tsu_bank_tb;
     wait_quiet(2000);
     free_all_locks();
 
+    if (run_case("mid_traffic"))
+      resets_in_traffic();
+    if (run_case("clear_after_write"))
+      clear_after_write();
+  endtask
+
+  task automatic resets_in_traffic();
+    int lengths[6];
+    int released;
+    lengths = '{BANK_RESET_STAGES + 1, BANK_RESET_STAGES + 2, 7, BANK_RESET_STAGES + 1, 40, 11};
     agents_defaults();
     agent_locks.push_back(1000);
     agent_locks.push_back(1001);
@@ -1296,6 +1877,24 @@ module tsu_bank_tb;
     run_agents(1500);
     stop_agents(20000);
     free_all_locks();
+  endtask
+
+  // The last word written before a reset is the first one read after the
+  // clear, on both halves, so no bypass copy may outlive the reset. The
+  // word moves over the four memories and the lock over both halves.
+  task automatic clear_after_write();
+    int lock;
+    for (int variant = 0; variant < 4; variant++) begin
+      lock = 960 + 2 * variant + variant % 2;
+      acquire(context_of(3 + variant, 28), lock);
+      wait_quiet(400);
+      reset_bank(BANK_RESET_STAGES + 1 + variant);
+      wait_init();
+      acquire(context_of(12 - variant, 28), lock);
+      acquire(context_of(5 + variant, 29), lock ^ 1);
+      wait_quiet(400);
+      free_all_locks();
+    end
   endtask
 
   // Long random mixes over a few locks, in three variants chosen by the seed
@@ -1406,6 +2005,9 @@ module tsu_bank_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
+    if (!$value$plusargs("case=%s", case_choice))
+      case_choice = "";
+    current_case = test_name;
 
     // Power-up reset, except where the test makes its own start
     if (test_name != "reset") begin
