@@ -511,8 +511,9 @@ through the engine's lock-class credits.
 
 The bank registers ``rst_n`` through two stages of its own, so its reset
 must be at least three cycles long at the bank's pin. It raises
-``init_done`` 130 cycles after ``rst_n`` is first sampled high (two reset
-stages and 128 clear cycles), and starts no operation before. Uncontended, a
+``init_done`` on the 130th rising edge counted from the first one that
+samples ``rst_n`` high, that edge included (two reset stages and 128 clear
+cycles), and starts no operation before. Uncontended, a
 request whose valid is at the pin before edge t leaves its queue with a
 ``req_deq`` pulse after edge t+3, and its grant, or its ``err_`` pulse,
 appears after edge t+5. ``req_deq`` pulses in issue order, at most one bit a
