@@ -16,3 +16,8 @@ PNR_HOOKS = STAGE_HOOK=tools/hooks/aim.tcl VIEW_HOOK=tools/hooks/views.tcl
 # The clock tree stage adds the tree builder's own bounds on skew and slew.
 PNR_TREE_HOOK_FILES = tools/hooks/tree.tcl
 PNR_TREE_HOOKS = TREE_HOOK=tools/hooks/tree.tcl
+
+# The ECO stage repairs on extracted wires and routes again, in rounds that are undone when
+# they end worse.
+PNR_ECO_HOOK_FILES = tools/hooks/eco.tcl
+PNR_ECO_HOOKS = ECO_HOOK=tools/hooks/eco.tcl
