@@ -7,7 +7,7 @@ TOP_LIBS = $(SLOW_LIBS) $(TOP_BANK_SLOW_LIB)
 TOP_FAST_LIBS = $(FAST_LIBS) $(TOP_BANK_FAST_LIB)
 TOP_LEFS = $(CELL_LEFS) $(TOP_BANK_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds
 
 # A stage is redone when the content of its inputs or the value of its settings changes.
 define top_stamp
@@ -21,7 +21,7 @@ endef
 top_layout_env = FLOW_FREE_TEST_CONTROLS=1 PLATFORM_DIR=$(PLATFORM_DIR) SCRIPTS_DIR=flow/scripts \
   SLOW_LIBS="$(TOP_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_LEFS)" \
   DESIGN=$(TOP_DESIGN) DONT_USE="$(LAYOUT_DONT_USE)" STAGE_SDC=$(TOP_SDC_FUNC) STAGE_IN=$(STAGE_INPUT) \
-  STAGE_OUT=$(@D) $(PNR_HOOKS) $(PNR_TREE_HOOKS) $(foreach name,$(STAGE_SETTINGS),$(name)='$(TOP_$(name))')
+  STAGE_OUT=$(@D) $(PNR_HOOKS) $(PNR_TREE_HOOKS) $(PNR_ECO_HOOKS) $(foreach name,$(STAGE_SETTINGS),$(name)='$(TOP_$(name))')
 
 top_layout_inputs = flow/scripts/open.tcl flow/kit.mk $(TOP_SDC_FUNC) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_LEF) \
   $(PNR_HOOK_FILES)
@@ -113,7 +113,7 @@ $(TOP_BUILD)/stitch/$(TOP_DESIGN).odb: $(TOP_BUILD)/stitch/inputs.sha
 	@grep -c '^scan: chain' $(@D)/top_scan_stitch.log
 
 # Repair, legal placement and reports
-$(TOP_BUILD)/place/%: private STAGE_SETTINGS = BANK_CELL MEMORY_CELL SETUP_MARGIN TEST_PORTS
+$(TOP_BUILD)/place/%: private STAGE_SETTINGS = BANK_CELL MEMORY_CELL SETUP_MARGIN TEST_PORTS PORT_BUFFER
 $(TOP_BUILD)/place/%: private STAGE_INPUT = $(TOP_BUILD)/stitch/$(TOP_DESIGN).odb
 $(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/stitch/$(TOP_DESIGN).odb flow/scripts/top_place.tcl \
   $(top_layout_inputs) FORCE
@@ -158,10 +158,25 @@ $(TOP_BUILD)/route/$(TOP_DESIGN).odb: $(TOP_BUILD)/route/inputs.sha
 
 top-route: $(TOP_BUILD)/route/$(TOP_DESIGN).odb
 
+# ECO on the routed design for the last timing misses, on extracted wires
+$(TOP_BUILD)/eco/%: private STAGE_SETTINGS = $(top_clock_settings) ROUTE_LAYERS ROUTE_CLOCK_LAYERS ECO_ROUNDS \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+$(TOP_BUILD)/eco/%: private STAGE_INPUT = $(TOP_BUILD)/route/$(TOP_DESIGN).odb
+$(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/$(TOP_DESIGN).odb flow/scripts/eco.tcl $(top_corner_inputs) \
+  $(PNR_ECO_HOOK_FILES) FORCE
+	$(top_stamp)
+
+$(TOP_BUILD)/eco/$(TOP_DESIGN).odb: $(TOP_BUILD)/eco/inputs.sha
+	$(call run_top_layout,eco)
+	@grep '^eco:' $(@D)/eco.log
+	@cat $(@D)/summary.txt
+
+top-eco: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
+
 # Fill, final checks, the final database, DEF and netlist, then extraction and the final reports
 $(TOP_BUILD)/final/%: private STAGE_SETTINGS = $(top_clock_settings) FILL_CELLS
-$(TOP_BUILD)/final/%: private STAGE_INPUT = $(TOP_BUILD)/route/$(TOP_DESIGN).odb
-$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/route/$(TOP_DESIGN).odb flow/scripts/top_finish.tcl $(top_corner_inputs) FORCE
+$(TOP_BUILD)/final/%: private STAGE_INPUT = $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
+$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb flow/scripts/top_finish.tcl $(top_corner_inputs) FORCE
 	$(top_stamp)
 
 $(TOP_BUILD)/final/$(TOP_DESIGN).odb: $(TOP_BUILD)/final/inputs.sha
