@@ -37,7 +37,8 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {$x - $width / 2}] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  # The net must not share the buffer's name, which a flat netlist reader takes as a clash.
+  set output [odb::dbNet_create $::block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend ::trunk_cells $inst
@@ -235,7 +236,7 @@ while 1 {
   unset_dont_touch $loads
   set pad [insert_buffer -buffer_cell $master -load_pins [get_pins -of_objects $loads -filter "direction == input"] \
     -location [list [expr {$spine_x / double($dbu)}] [expr {$middle_y / double($dbu)}]] \
-    -buffer_name clk_pad -net_name clk_pad]
+    -buffer_name clk_pad -net_name clk_pad_clock]
   puts "cts: delay buffer [get_full_name $pad]"
   set_dont_touch [concat $loads $pad]
   lappend pads $pad

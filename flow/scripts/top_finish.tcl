@@ -22,7 +22,7 @@ if {$antennas} {
 
 write_db $::env(STAGE_OUT)/$::env(DESIGN).odb
 write_def $::env(STAGE_OUT)/$::env(DESIGN).def
-write_verilog $::env(STAGE_OUT)/$::env(DESIGN).v
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(STAGE_OUT)/$::env(DESIGN).v
 
 # Extracted timing
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

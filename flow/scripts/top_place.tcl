@@ -9,6 +9,9 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Port buffers, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 # Repair and legal placement
 estimate_parasitics -placement
 repair_design
