@@ -48,11 +48,38 @@ if {[llength $chains] == 0} {
   error "scan: no scan input ports"
 }
 
+# Chain heads and tails. Each chain starts and ends at a flop beside the scan pins, so that the
+# way to and from a far bank is a whole cycle between flops and not a port budget.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set pin_x 0
+set pin_y 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_in\\\[*" [$bterm getName]] || [string match "scan_out\\\[*" [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pins
+  }
+}
+set pin_x [expr {$pin_x / $pins}]
+set pin_y [expr {$pin_y / $pins}]
+set nearest [lsort -integer -index 0 [lmap inst $flops {
+  set box [$inst getBBox]
+  list [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}] $inst
+}]]
+set ends [lmap entry [lrange $nearest 0 [expr {2 * [llength $chains] - 1}]] {lindex $entry 1}]
+
 # Location snake, north to south. The chains take equal parts in the order of their banks.
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
 set keyed {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+foreach inst $flops {
+  if {$inst in $ends} {
     continue
   }
   set box [$inst getBBox]
@@ -67,6 +94,7 @@ set snake [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -
 set chains [lsort -integer -index 0 [lsort -integer -index 1 $chains]]
 
 # Stitching
+set link 0
 set count [llength $snake]
 set total [llength $chains]
 for {set part 0} {$part < $total} {incr part} {
@@ -74,18 +102,43 @@ for {set part 0} {$part < $total} {incr part} {
   set first [expr {$part * $count / $total}]
   set last [expr {($part + 1) * $count / $total - 1}]
   $bank_input disconnect
-  for {set position $first} {$position <= $last} {incr position} {
-    set flop [lindex $snake $position]
+  set head [lindex $ends [expr {2 * $part}]]
+  set tail [lindex $ends [expr {2 * $part + 1}]]
+  set stages [concat [list $head] [lrange $snake $first $last]]
+  foreach flop $stages {
     [$flop findITerm SI] connect $net
     set output [$flop findITerm QN]
     set net [$output getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_${chain}_$position"]
+      set net [odb::dbNet_create $block "scan_link_${chain}_[incr link]"]
       $output connect $net
     }
   }
   $bank_input connect $net
-  puts "scan: chain $chain runs through [expr {$last - $first + 1}] flops into [[$bank_input getInst] getName]"
+
+  # The bank's chain output goes to the tail flop, and the tail to what the bank drove: the scan
+  # output port, or the buffer that placement put before it.
+  set bank_output [[$bank_input getInst] findITerm [string map {scan_in scan_out} [[$bank_input getMTerm] getName]]]
+  set bank_net [$bank_output getNet]
+  set loads [$bank_net getBTerms]
+  foreach iterm [$bank_net getITerms] {
+    if {[$iterm getInst] ne [$bank_output getInst]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "scan: [[$bank_output getInst] getName]/[[$bank_output getMTerm] getName] drives [llength $loads] loads, one expected"
+  }
+  set load [lindex $loads 0]
+  $load disconnect
+  [$tail findITerm SI] connect $bank_net
+  set tail_net [[$tail findITerm QN] getNet]
+  if {$tail_net eq "NULL"} {
+    set tail_net [odb::dbNet_create $block "scan_link_${chain}_[incr link]"]
+    [$tail findITerm QN] connect $tail_net
+  }
+  $load connect $tail_net
+  puts "scan: chain $chain runs through [expr {[llength $stages] + 1}] flops and [[$bank_input getInst] getName]"
 }
 
 write_db $::env(STAGE_OUT)/$::env(DESIGN).odb
