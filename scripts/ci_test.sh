@@ -37,9 +37,9 @@ signoff_step() {
 
 # Sources and benches
 step "signoff function tsu_bank" signoff_step function_bank signoff/tsu_bank.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_tsu_bank_function
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_tsu_bank_function
 step "signoff function tsu_top" signoff_step function_top signoff/tsu_top.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_tsu_top_function
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_tsu_top_function
 
 # The flow at full size through routing and GDS
 step "flow tsu_bank" make bank-gds bank-abstract
@@ -62,6 +62,18 @@ step "equivalence tsu_top" make equiv-top EQUIV_TOP_NETLIST=build/tsu_top/final/
 # Floorplan and scan targets
 step "floorplan check" make check-floorplan
 step "floorplan check fails on a bad layout" make check-floorplan-selftest
+
+# Own checks of the final netlists and layouts
+step "flat timing" make flat-timing
+step "flat timing fails on bad inputs" make flat-timing-selftest
+step "SLVT share" make check-vt
+step "SLVT share fails on a bad netlist" make check-vt-selftest
+step "scan shift tsu_bank" make scan-shift-bank
+step "scan shift tsu_top" make scan-shift-top
+step "scan shift fails on broken chains" make scan-shift-selftest
+step "reset from unknown state tsu_bank" make reset-x-bank
+step "reset from unknown state tsu_top" make reset-x-top
+step "reset check fails on bad inputs" make reset-x-selftest
 
 echo
 for name in "${failures[@]}"; do
