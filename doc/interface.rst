@@ -104,7 +104,8 @@ Top ports (``tsu_top``)
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs
+     - scan chain outputs, which follow the last flop of each chain and are
+       meaningful in shift only
 
 A transfer on ``tm_`` takes place in a cycle where ``tm_valid`` and
 ``tm_ready`` are both high. ``tm_valid`` and ``tm_data`` hold until it does.
@@ -405,7 +406,8 @@ credit, so the engines, the traffic manager and the dispatcher are reset with
 the TSU.
 
 Counting from the first rising edge at which ``rst_n`` is sampled high as
-cycle 0, the TSU leaves reset in cycle R. Until then every output is low. In
+cycle 0, the TSU leaves reset in cycle R. Until then every output but
+``scan_out`` is low. In
 cycles R + 1 to R + D it pulses ``eng_lock_credit`` once a cycle to every
 engine, and in cycles R + 1 to R + C ``eng_cpl_credit``. ``dsp_skip_ready``
 rises in cycle R + 1. A request may therefore be sent in the cycle after the

@@ -28,7 +28,7 @@ gds = "build/tsu_bank/final/tsu_bank.gds"
 lib = { slow = "build/tsu_bank/abstract/tsu_bank_slow.lib", fast = "build/tsu_bank/abstract/tsu_bank_fast.lib", typical = "build/tsu_bank/abstract/tsu_bank_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_bank_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement, through the top's flops into each bank's chain inputs. Those inputs reach only scan pins inside the bank, which nothing reads while scan_en is low, so they are held at 0 for the comparison"
