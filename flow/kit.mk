@@ -1,5 +1,7 @@
 # ASAP7 views used by both levels
 
+# OpenROAD-flow-scripts, where this machine keeps them unless the environment says otherwise
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR := $(PLATFORM_DIR)/lef
