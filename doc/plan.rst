@@ -281,9 +281,15 @@ gates sit behind ``tsu_icg`` (the kit's ICG cell, test enable on
 ``scan_en``) on the queue entries, the pipeline and the port registers. The
 shift mode has ``scan_en`` and ``test_mode`` high at 100 MHz.
 
-Each bank has two chains. The top joins the sixteen bank chains to its
-sixteen ``scan_in`` and ``scan_out`` ports, so each top chain runs through
-one bank chain and a sixteenth of the top's own flops.
+Each bank has two chains of 3,294 flops. The top joins the sixteen bank
+chains to its sixteen ``scan_in`` and ``scan_out`` ports, so each top chain
+runs through one bank chain and a sixteenth of the top's own flops, 4,486
+or 4,487 flops in all, which shift in 45 us at 100 MHz. The chains are
+stitched by location after the first global placement. Every top chain
+starts and ends at a flop beside the scan pins in the middle of the north
+edge, so the way to a southern bank and back is a whole cycle between
+flops rather than a share of the port budget, which the functional mode
+also times.
 
 Floorplan
 ---------
@@ -311,9 +317,9 @@ the pipeline, and the channels beside them are wide enough for pin access.
 Banks route on M1 to M6 and bring their power pins out on M6. The top
 routes to M7, and its M7 straps cross the banks' M6 straps. The static drop
 of 2.5% is split into 1.0% inside a bank and 1.5% at the top, since the two
-add. The top's feed points are on M7 at the chip grid's pitch rather than
-on every strap, and each bank's power reaches the top's drop check from the
-bank's own sign-off run.
+add. The top's feed points are on M7 at the chip grid's pitch of 40 um,
+VDD and VSS offset by half a pitch, rather than on every strap, and each
+bank's power reaches the top's drop check from the bank's own sign-off run.
 
 Sizes and margins
 -----------------
@@ -437,8 +443,17 @@ it is planned at about 350 ps to the bank's clock pin. The bank's own tree
 over 105 x 95 um is planned at about 250 ps. That is 600 ps of the 640 ps
 cap, with 40 ps left as margin. The top's own registers tap the trunk
 closer to the pin, so their branches are delayed to arrive with the banks'
-registers at about 600 ps, within the 120 ps skew. Both figures are estimates
-until the flat timing script measures them on the routed design.
+registers at about 600 ps, within the 120 ps skew.
+
+On the routed design the flat timing script measures less than planned: at
+the slow corner the clock reaches a bank's pin after about 300 ps and its
+registers 155 to 175 ps later, and the insertion to every flop and memory
+over both levels is 442 to 524 ps, a skew of 82 ps. The latest pins are the
+top's four reorder memories, whose clock buffer hangs below a leaf of the
+register tree. At the fast corner the figures are 311 ps and 44 ps. These
+are arrivals midway between early and late, as the tree builds them. With
+the 5% derates applied the other way round to the earliest and the latest
+pin, and no common path removed, the spread is 145 ps at the slow corner.
 
 Credits
 ~~~~~~~

@@ -63,6 +63,33 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 86,261
+   * - bank-hold-cells
+     - tsu_bank
+     - GDS, whole sign-off PASS
+     - +45.3 (flow), +98.6 (sign-off)
+     - 0
+     - +2.6 (flow), +7.5 (sign-off)
+     - 0
+     - 0
+     - 5,522 (67.3%)
+   * - top-scan-ends
+     - tsu_top
+     - GDS after ECO
+     - +27.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 85,263
+   * - top-signoff
+     - tsu_top
+     - whole sign-off, 23 passed
+     - +71.2 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0
+     - 85,263 (73.9%)
 
 Records
 -------
@@ -101,5 +128,65 @@ top-first-place, top-routed
   over both levels is 481 ps at the slow corner with 60 ps of skew; the flat
   timing script that measures it is not written yet.
 
-Not run yet: a whole sign-off of either level, flat timing across the
-levels, and static IR drop at the top.
+bank-hold-cells
+  The kit's HB delay cells were barred with every other xp cell. Freed,
+  they pad a hold path with one cell where five or more buffers stood, and
+  the bank's hold cells fell from 6,815 to 4,967 (routed utilization from
+  70.4% to 67.3%), the top's from 37,011 to 25,566. The bank's two upper
+  grant kind bits now come from its output register. The first whole
+  sign-off of the bank failed only ``structure`` (``test_mode`` is an input
+  that nothing in the bank reads, now listed with its reason) and
+  ``record`` (no row yet). The second gave SIGNOFF PASS, 28 checks passed,
+  with setup +98.6 ps, hold +7.5 ps, IR drop 0.47%, coverage 100% of lines
+  and branches, and mutants 30 of 30 and 19 of 20. Its lines are in
+  ``runs/excerpts/tsu_bank_signoff.txt``.
+
+top-scan-ends
+  Flat timing of the previous top found twelve scan paths missing setup by
+  up to 175 ps in function: ``scan_in`` to the first flop of a southern
+  chain, and a southern bank's chain end to ``scan_out``, all about 400 um
+  long. The flow had bounded them at 6 ns, since scan only moves in shift,
+  but the functional mode times them at the 475 ps port budget. With that
+  budget in the flow the placed top still missed by 42.5 ps on the bank
+  chain ends::
+
+    clk -42.5 u_bank_3/scan_out[1] scan_out[7]
+    clk -39.9 u_bank_7/scan_out[1] scan_out[15]
+
+  Every chain now starts and ends at a flop beside the scan pins, so the
+  long hops are whole cycles between flops, and the placed top met setup
+  by 71.5 ps. The first whole sign-off of the top stopped its netlist
+  checks on the clock trunk, whose buffers and nets shared names, and
+  found 32 ports with no buffer; both are mended. A new ECO stage repairs
+  the routed top on extracted wires: fast-corner hold went from -7.4 ps to
+  +5.4 ps in two rounds, with no router violation. Flat timing over both
+  levels then passed in both modes at both corners (setup +65.1 ps, hold
+  +7.7 ps, insertion 524.1 ps, skew 81.6 ps).
+
+top-signoff
+  The whole sign-off of the top on the layout of top-scan-ends took about
+  two hours, most of it in the timing audits of the two modes (over an hour
+  each, on one core). It passed 23 checks, among them slack, electrical,
+  parasitics, routing, drc, lvs, clocks, coverage (100% of lines and
+  branches) and levels, and failed these::
+
+    FAIL  gatesim  ERROR cycle 5: an output is not low in reset
+    FAIL  equiv    16 of 5000 macro inputs differ: u_bank_7/scan_in[0], ...
+    ERROR rtl      64 of 19085 registers' next states are undecided
+    FAIL  mutants  nothing fails under the pending row tsu_top:mutants
+
+  The bench held ``scan_out`` low in reset, but in the netlist it follows
+  the last flop of each chain, which the RTL leaves out; the bench now
+  leaves it alone and the interface says so. The banks' scan inputs, which
+  the stitched chains drive from the top's flops, are held at 0 for the
+  comparisons, since only scan pins read them. With these, ``--only
+  equiv``, ``--only rtl`` and ``--only gatesim,power,ir`` passed equiv,
+  rtl, gatesim and power. The static drop then failed::
+
+    FAIL  ir  drop/VDD: 15.373 % (at most 1.5), 108 mV at u_bank_2
+              drop/VSS: 16.57 % (at most 1.5), 116 mV at u_bank_5
+
+  The workload draws 614 mW, 583 mW of it in the memories, fed at 40 um
+  points on M7 only. The west banks' pins read the lowest voltages, spine
+  cells 1 to 9% below the supply. This stays open. No whole run has been
+  recorded for the top, and none was made after the fixes.
