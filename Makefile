@@ -8,6 +8,7 @@ include flow/top.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/test_checks.mk
 include tools/sim.mk
 
 .PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top power-sources picture
@@ -64,7 +65,8 @@ signoff: signoff-top
 	$(MAKE) -k own-checks
 
 # The project's own checks of what sign-off does not measure, each beside its self-test
-OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest
+OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
+  scan-shift-bank scan-shift-top scan-shift-selftest reset-x-bank reset-x-top reset-x-selftest
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
