@@ -36,7 +36,8 @@
       "+test=config +seed=1",
       "+test=rob +seed=1",
       "+test=backpressure +seed=1",
-      "+test=nested +seed=1"
+      "+test=nested +seed=1",
+      "+test=answers +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

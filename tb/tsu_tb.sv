@@ -234,6 +234,11 @@ module tsu_tb;
   int probe_engine;
   int probe_cycle;
   int credit_round_trip;
+  int turn_lock [BANKS];
+  int turn_order [BANKS][$];
+  bit config_watch;
+  int config_latency_max;
+  int config_answers [ENGINES];
   bit trace_on;
   int trace_start;
   int trace_sent [TRACE_CYCLES];
@@ -334,6 +339,10 @@ module tsu_tb;
     end
     for (int id = 0; id < LOCK_IDS; id++)
       lock_waiters[id] = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      turn_lock[b] = -1;
+      turn_order[b].delete();
+    end
     for (int e = 0; e < ENGINES; e++) begin
       next_thread[e] = 0;
       buffer_head[e] = 0;
@@ -455,6 +464,11 @@ module tsu_tb;
                        engine, word.thread, word.kind, word.tag, expect_tag[ctx][slot]));
       if (expect_config[ctx][slot])
         cpl_allowed[engine]++;
+      if (config_watch && expect_config[ctx][slot]) begin
+        config_answers[engine]++;
+        if (latency > config_latency_max)
+          config_latency_max = latency;
+      end
       drop_expect(ctx, slot);
       model.answer_sent(ctx);
       return 1;
@@ -480,6 +494,8 @@ module tsu_tb;
       end
       lock_waiters[id]--;
       waiting_lock[ctx] = -1;
+      if (turn_lock[id / LOCKS] == id)
+        turn_order[id / LOCKS].push_back(engine);
     end
     report(model.locks.grant_seen(ctx, word.kind, word.tag, longint'(cycle)));
     model.answer_sent(ctx);
@@ -496,12 +512,12 @@ module tsu_tb;
     return 1;
   endfunction
 
-  // Port outputs while the TSU is held in reset
+  // Port outputs while the TSU is held in reset. The scan outputs follow the last flop of each
+  // chain in the netlist, which the RTL leaves out, so they are not checked.
   function automatic void check_quiet();
     if (eng_lock_credit !== '0 || eng_cpl_credit !== '0 || eng_gnt_valid !== '0 ||
         eng_gnt_data !== '0 || tm_valid !== 1'b0 || tm_data !== '0 ||
-        dsp_skip_ready !== 1'b0 || dsp_retire_valid !== 1'b0 || dsp_retire_seq !== '0 ||
-        scan_out !== '0)
+        dsp_skip_ready !== 1'b0 || dsp_retire_valid !== 1'b0 || dsp_retire_seq !== '0)
       fail($sformatf("an output is not low in reset: credits %h %h, grants %h, tm %b, skip ready %b, retire %b",
                      eng_lock_credit, eng_cpl_credit, eng_gnt_valid, tm_valid, dsp_skip_ready,
                      dsp_retire_valid));
@@ -1524,16 +1540,21 @@ module tsu_tb;
     wait_credits();
     check_first_cycle();
 
-    // Then resets in mid-traffic
-    for (int round = 0; round < 4; round++) begin
+    // Then resets in mid-traffic, one of them with grants held in every FIFO on their way back
+    for (int round = 0; round < 5; round++) begin
       wait_lock_grants();
-      traffic = TRAFFIC_MIXED;
-      skip_percent = 5;
-      ready_mode = READY_RANDOM;
-      ready_percent = 70;
-      take_percent = 80;
-      dispatch_on = 1;
-      settle(800 + random_below(1500));
+      if (round == 2) begin
+        wait_quiet(3000);
+        hold_bank_grants(6, 0, ENGINES);
+      end else begin
+        traffic = TRAFFIC_MIXED;
+        skip_percent = 5;
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        take_percent = 80;
+        dispatch_on = 1;
+        settle(800 + random_below(1500));
+      end
       length = round == 0 ? RESET_STAGES + 1 : RESET_STAGES + 1 + random_below(8);
       $display("reset: round %0d, reset of %0d cycles in cycle %0d", round, length, cycle);
       traffic_defaults();
@@ -1544,6 +1565,44 @@ module tsu_tb;
     end
     wait_lock_grants();
     drain_and_finish();
+  endtask
+
+  // Every engine runs out of grant credits, then each of the given engines
+  // sends D more acquires, spread over the banks, whose grants fill the
+  // merges' ingress FIFOs and the banks' grant FIFOs until the banks stop.
+  task automatic hold_bank_grants(int round, int first_engine, int engines);
+    fill_grant_credits(round);
+    for (int e = first_engine; e < first_engine + engines; e++)
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        inject(e, request_word(OP_ACQUIRE, k, 16'(random_word()), key_for(held_lock(e, k, round))));
+    settle(150);
+  endtask
+
+  function automatic int held_lock(int engine, int thread, int round);
+    return tsu_hash::lock_id((engine + thread + round) % BANKS, (context_of(engine, thread) + 600) % LOCKS);
+  endfunction
+
+  // The held grants drain through every FIFO once the engines free their
+  // buffers, and each arrives once
+  task automatic drain_bank_grants(int round, int first_engine, int engines);
+    int start;
+    for (int e = 0; e < ENGINES; e++)
+      withhold[e] = 0;
+    start = cycle;
+    while (model.locks.owed() > 0) begin
+      tick();
+      if (cycle - start > 4000) begin
+        fail($sformatf("%0d acquires still unanswered after the grant FIFOs were freed",
+                       model.locks.owed()));
+        finish_run();
+      end
+    end
+    wait_quiet(4000);
+    for (int e = first_engine; e < first_engine + engines; e++)
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        inject(e, request_word(OP_RELEASE, k, 16'(random_word()), key_for(held_lock(e, k, round))));
+    wait_quiet(2000);
+    credits_home();
   endtask
 
   // The first-cycle acquires wait for the lock table's clear, then release
@@ -1675,7 +1734,7 @@ module tsu_tb;
     release_lock(b, key_for(id));
     expect_status(spare, 8'h01);
 
-    // A second waited request while one is outstanding
+    // Model case: a second waited request while one is outstanding
     id = random_below(LOCK_IDS);
     other_id = (id + 1 + random_below(LOCK_IDS - 1)) % LOCK_IDS;
     acquire_lock(a, key_for(id));
@@ -1705,6 +1764,28 @@ module tsu_tb;
     release_lock(a, key_for(id + 1));
     release_lock(a, key_for(id));
     expect_status(spare, 8'h00);
+
+    // Status bits 3 and 7 from every engine's port on its own
+    for (engine = 0; engine < ENGINES; engine++) begin
+      c = context_of(engine, random_below(THREADS - 1));
+      inject(engine, request_word(OP_CFG_READ, c % THREADS, 16'(random_word()), config_payload(REG_BASE, 0)));
+      inject(engine, request_word(OP_CFG_READ, c % THREADS, 16'(random_word()), config_payload(REG_BASE, 0)));
+      inject(engine, malformed_word(OP_RELEASE, c % THREADS, 16'(random_word()), key_for(random_below(LOCK_IDS))));
+      settle(30);
+      expect_status(spare, 8'h88);
+    end
+
+    // A completion outside the window on each write port, its number kept in register 3
+    for (int port = 0; port < 4; port++) begin
+      seq = model.rob.head + 16'(ROB_ENTRIES) + 16'(4 + 4 * random_below(8000));
+      seq[1:0] = 2'(port);
+      engine = 4 * port + random_below(4);
+      inject(engine, request_word(OP_COMPLETE, random_below(THREADS), seq, random_payload()));
+      settle(30);
+      read_register(spare, REG_ERROR_SEQ);
+    end
+    expect_status(spare, 8'h10);
+    credits_home();
     drain_and_finish();
   endtask
 
@@ -1928,7 +2009,8 @@ module tsu_tb;
     $display("backpressure: engine %0d held %0d grants in its buffer, took %0d more once it freed them",
              engine, owed, grants_to[engine] - grants_before[engine]);
 
-    // Then more answers than grant credits: the TSU must hold the rest
+    // Then more answers than grant credits: the TSU must hold the rest.
+    // Model case of the grant buffer, for one engine while the others run.
     model.locks.order_slack = 1 << 30;
     withhold[engine] = 1;
     settle(600);
@@ -1965,6 +2047,8 @@ module tsu_tb;
     int a;
     int b;
     int id;
+    int other_id;
+    int pair[2];
     int released;
     bit [47:0] keys[6];
     power_up(8);
@@ -2000,7 +2084,30 @@ module tsu_tb;
     release_lock(b, keys[2]);
     wait_quiet(200);
 
-    // Random nested locks over a small pool, taken in (bank, lock) order
+    // Model case: two threads take the same two locks at once, both in
+    // increasing (bank, lock index) order. The model deadlocks when one of
+    // them takes the pair the other way round.
+    for (int round = 0; round < 4; round++) begin
+      id = random_below(LOCK_IDS - 1);
+      other_id = id + 1 + random_below(LOCK_IDS - 1 - id);
+      a = context_of(random_below(8), random_below(THREADS));
+      b = context_of(8 + random_below(8), random_below(THREADS));
+      foreach (pair[i]) begin
+        pair[i] = i == 0 ? a : b;
+        claim(pair[i], 16'(random_word()));
+        push_step(pair[i], STEP_ACQUIRE, key_for(id));
+        push_step(pair[i], STEP_DELAY, 48'(round * 4));
+        push_step(pair[i], STEP_ACQUIRE, key_for(other_id));
+        push_step(pair[i], STEP_RELEASE, key_for(round % 2 == 0 ? id : other_id));
+        push_step(pair[i], STEP_RELEASE, key_for(round % 2 == 0 ? other_id : id));
+      end
+      run_steps(a);
+      run_steps(b);
+      wait_quiet(400);
+    end
+
+    // Model case: random nested locks over a small pool, taken in (bank,
+    // lock index) order, under the watchdog
     pool_size = 48;
     for (int i = 0; i < pool_size; i++)
       pool[i] = random_below(LOCK_IDS);
@@ -2012,6 +2119,363 @@ module tsu_tb;
     dispatch_on = 1;
     while (dispatch_budget != 0)
       tick();
+    drain_and_finish();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Answer path of every engine: pending bits, rejections, grant credits run
+  // dry, configuration answers from every engine
+
+  // A lock of its own for each context in one round
+  function automatic int spread_lock(int ctx, int round);
+    return (ctx * 13 + round * 4099) % LOCK_IDS;
+  endfunction
+
+  function automatic bit [95:0] waited_word(int ctx, int variant, int lock_round);
+    int thread;
+    thread = ctx % THREADS;
+    case (variant % 3)
+      0: return request_word(OP_ACQUIRE, thread, 16'(random_word()), key_for(spread_lock(ctx, lock_round)));
+      1: return request_word(OP_CFG_READ, thread, 16'(random_word()), config_payload(REG_ERROR, 0));
+      default: return request_word(OP_CFG_WRITE, thread, 16'(random_word()), config_payload(REG_ERROR, 'hFF));
+    endcase
+  endfunction
+
+  // Malformed waited requests of both classes, one thread after another
+  function automatic void inject_rejects(int engine, int lock_count, int cpl_count, int first_thread);
+    for (int i = 0; i < lock_count; i++)
+      inject(engine, malformed_word(OP_ACQUIRE, (first_thread + i) % THREADS, 16'(random_word()),
+                                    key_for(random_below(LOCK_IDS))));
+    for (int i = 0; i < cpl_count; i++)
+      inject(engine, malformed_word(i % 2 == 0 ? OP_CFG_READ : OP_CFG_WRITE,
+                                    (first_thread + lock_count + i) % THREADS, 16'(random_word()),
+                                    config_payload(REG_BASE, int'(random_word()))));
+  endfunction
+
+  task automatic wait_answered(int limit);
+    int start;
+    start = cycle;
+    while (expected_total > 0 || busy_injecting()) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d answers still owed after %0d cycles", expected_total, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit busy_injecting();
+    for (int e = 0; e < ENGINES; e++)
+      if (inject_count[e] > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_grants(int answers_before [ENGINES], int count, int limit);
+    int start;
+    bit lacking;
+    start = cycle;
+    do begin
+      tick();
+      lacking = 0;
+      for (int e = 0; e < ENGINES; e++)
+        if (grants_to[e] - answers_before[e] < count)
+          lacking = 1;
+      if (lacking && cycle - start > limit) begin
+        fail($sformatf("an engine got fewer than %0d answers in %0d cycles", count, limit));
+        finish_run();
+      end
+    end while (lacking);
+  endtask
+
+  // Model case: a second waited request from a thread that waits is rejected
+  // at the port, and so is a third once the second's rejection has left.
+  // Answers to the lock's owner leave in between, and must not clear the
+  // waiters' pending bits.
+  task automatic second_requests(int owner_thread, int round);
+    int owner;
+    int ctx;
+    int id [ENGINES];
+    int start;
+    bit sending;
+
+    // Each engine's owner takes a lock, the engine's other threads queue for it
+    for (int e = 0; e < ENGINES; e++) begin
+      owner = context_of(e, owner_thread);
+      id[e] = spread_lock(owner, round);
+      claim(owner, 16'(random_word()));
+      push_step(owner, STEP_ACQUIRE, key_for(id[e]));
+    end
+    for (int e = 0; e < ENGINES; e++)
+      run_steps(context_of(e, owner_thread));
+    for (int e = 0; e < ENGINES; e++)
+      for (int t = 0; t < THREADS; t++) begin
+        if (t == owner_thread)
+          continue;
+        ctx = context_of(e, t);
+        claim(ctx, 16'(random_word()));
+        push_step(ctx, STEP_ACQUIRE, key_for(id[e]));
+        push_step(ctx, STEP_RELEASE, key_for(id[e]));
+      end
+    start = cycle;
+    do begin
+      tick();
+      sending = 0;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (program_count[c] > 1)
+          sending = 1;
+      if (cycle - start > 2000) begin
+        fail("second_requests: the waiters' acquires were not all sent");
+        finish_run();
+      end
+    end while (sending);
+    settle(20);
+
+    // Answers to the owners leave while the others wait
+    for (int e = 0; e < ENGINES; e++) begin
+      owner = context_of(e, owner_thread);
+      claim(owner, thread_seq[owner]);
+      push_step(owner, STEP_CFG_READ, config_payload(REG_BANK_STATUS, 0));
+      push_step(owner, STEP_CFG_WRITE, config_payload(REG_ERROR, 0));
+    end
+    for (int e = 0; e < ENGINES; e++)
+      run_steps(context_of(e, owner_thread));
+
+    // Second requests, then third ones after the rejections have left
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int e = 0; e < ENGINES; e++)
+        for (int t = 0; t < THREADS; t++)
+          if (t != owner_thread)
+            inject(e, waited_word(context_of(e, t), t + pass + e, round + 2 + pass));
+      wait_answered(3000);
+      settle(8);
+    end
+
+    // The owners let go and each lock passes down its queue in the order sent
+    for (int e = 0; e < ENGINES; e++) begin
+      owner = context_of(e, owner_thread);
+      claim(owner, thread_seq[owner]);
+      push_step(owner, STEP_RELEASE, key_for(id[e]));
+    end
+    wait_quiet(6000);
+  endtask
+
+  // Model case: every engine holds all answers that it can be owed, one
+  // grant for each thread and D + C rejections, without freeing a buffer.
+  // All of them must arrive, since the TSU's grant count starts at
+  // G = 32 + D + C, and then the count is zero.
+  task automatic fill_grant_credits(int round);
+    int answers_before [ENGINES];
+    int ctx;
+    for (int e = 0; e < ENGINES; e++) begin
+      withhold[e] = 1;
+      answers_before[e] = grants_to[e];
+    end
+    for (int e = 0; e < ENGINES; e++)
+      for (int t = 0; t < THREADS; t++) begin
+        ctx = context_of(e, t);
+        claim(ctx, 16'(random_word()));
+        push_step(ctx, STEP_ACQUIRE, key_for(spread_lock(ctx, round)));
+        push_step(ctx, STEP_RELEASE, key_for(spread_lock(ctx, round)));
+      end
+    wait_grants(answers_before, THREADS, 3000);
+    for (int e = 0; e < ENGINES; e++)
+      inject_rejects(e, QUEUE_DEPTH, CPL_CREDITS, round * 7);
+    wait_grants(answers_before, GNT_CREDITS, 3000);
+    settle(40);
+    for (int e = 0; e < ENGINES; e++)
+      if (grants_to[e] - answers_before[e] != GNT_CREDITS || model.credits.grant_credits[e] != 0)
+        fail($sformatf("engine %0d took %0d answers with its buffers held, the TSU has %0d grant credits left",
+                       e, grants_to[e] - answers_before[e], model.credits.grant_credits[e]));
+  endtask
+
+  // With no grant credit left, answers wait in the port's rejection FIFO and
+  // the merge's configuration FIFO until the engine frees its buffers.
+  task automatic answers_held(bit with_config, int first_thread);
+    int answers_before [ENGINES];
+    for (int e = 0; e < ENGINES; e++) begin
+      answers_before[e] = grants_to[e];
+      if (with_config) begin
+        inject(e, request_word(OP_CFG_READ, first_thread, 16'(random_word()),
+                               config_payload(REG_BANK_STATUS, 0)));
+        inject(e, request_word(OP_CFG_WRITE, first_thread + 1, 16'(random_word()),
+                               config_payload(4 + e, int'(random_word()))));
+        inject_rejects(e, QUEUE_DEPTH, 0, first_thread + 2);
+      end else begin
+        inject_rejects(e, QUEUE_DEPTH, CPL_CREDITS, first_thread);
+      end
+    end
+    settle(80);
+    for (int e = 0; e < ENGINES; e++)
+      if (grants_to[e] != answers_before[e])
+        fail($sformatf("engine %0d got %0d answers with no grant credit", e, grants_to[e] - answers_before[e]));
+    for (int e = 0; e < ENGINES; e++)
+      withhold[e] = 0;
+    wait_quiet(4000);
+    credits_home();
+  endtask
+
+  // Every engine keeps both completion credits busy with configuration
+  // accesses. The arbiter in front of the registers takes turns, so an
+  // access waits at most one turn of the engines for each entry ahead of it.
+  task automatic config_from_every_engine();
+    int ctx;
+    int address;
+    int limit;
+    config_watch = 1;
+    config_latency_max = 0;
+    for (int e = 0; e < ENGINES; e++)
+      config_answers[e] = 0;
+    for (int e = 0; e < ENGINES; e++)
+      for (int t = 0; t < CPL_CREDITS; t++) begin
+        ctx = context_of(e, 2 * t + e % 2);
+        claim(ctx, 16'(random_word()));
+        for (int k = 0; k < 12; k++) begin
+          address = random_below(8) == 0 ? 4 + random_below(252) : random_below(4);
+          if (random_below(3) == 0)
+            push_step(ctx, STEP_CFG_WRITE, config_payload(address == 0 ? 1 : address, 0));
+          else
+            push_step(ctx, STEP_CFG_READ, config_payload(address, 0));
+        end
+      end
+    for (int e = 0; e < ENGINES; e++)
+      for (int t = 0; t < CPL_CREDITS; t++)
+        run_steps(context_of(e, 2 * t + e % 2));
+    config_watch = 0;
+    limit = CPL_CREDITS * ENGINES + 24;
+    $display("answers: configuration answer within %0d cycles under load from every engine",
+             config_latency_max);
+    for (int e = 0; e < ENGINES; e++)
+      if (config_answers[e] != 12 * CPL_CREDITS)
+        fail($sformatf("engine %0d got %0d configuration answers, expected %0d", e, config_answers[e],
+                       12 * CPL_CREDITS));
+    if (config_latency_max > limit)
+      fail($sformatf("a configuration access waited %0d cycles for its answer, the engines' turns give %0d",
+                     config_latency_max, limit));
+  endtask
+
+  // Each bank's arbiter takes its queue heads in turn. Every engine sends
+  // two acquires for one held lock of a bank in the same two cycles, so the
+  // lock's waiters, and with them its handoffs, must follow the engines
+  // round in order, twice.
+  task automatic bank_turns(int first_bank, int banks);
+    int owner;
+    int ctx;
+    int bank;
+    int id [BANKS];
+    for (int b = first_bank; b < first_bank + banks; b++) begin
+      owner = context_of(random_below(ENGINES), THREADS - 1 - b);
+      id[b] = tsu_hash::lock_id(b, random_below(LOCKS));
+      claim(owner, 16'(random_word()));
+      push_step(owner, STEP_ACQUIRE, key_for(id[b]));
+    end
+    wait_quiet_threads();
+    settle(4);
+    for (int b = first_bank; b < first_bank + banks; b++) begin
+      turn_lock[b] = id[b];
+      turn_order[b].delete();
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      next_thread[e] = 0;
+      for (int t = 0; t < 2 * banks; t++) begin
+        ctx = context_of(e, t);
+        bank = first_bank + t / 2;
+        claim(ctx, 16'(random_word()));
+        push_step(ctx, STEP_ACQUIRE, key_for(id[bank]));
+        push_step(ctx, STEP_RELEASE, key_for(id[bank]));
+      end
+    end
+    settle(40);
+    for (int b = first_bank; b < first_bank + banks; b++)
+      for (int e = 0; e < ENGINES; e++)
+        if (engine_sends_to(e, id[b]) != 2)
+          fail($sformatf("bench: engine %0d has not sent both acquires of bank %0d", e, b));
+
+    // The owners let go
+    for (int b = first_bank; b < first_bank + banks; b++) begin
+      owner = model.locks.owner(b, id[b] % LOCKS);
+      claim(owner, thread_seq[owner]);
+      push_step(owner, STEP_RELEASE, key_for(id[b]));
+    end
+    wait_quiet(4000);
+    for (int b = first_bank; b < first_bank + banks; b++) begin
+      if (turn_order[b].size() != 2 * ENGINES)
+        fail($sformatf("bank %0d: %0d handoffs on its lock, expected %0d", b, turn_order[b].size(),
+                       2 * ENGINES));
+      for (int i = 1; i < turn_order[b].size(); i++)
+        if (turn_order[b][i] != (turn_order[b][i - 1] + 1) % ENGINES) begin
+          fail($sformatf("bank %0d issued engine %0d right after engine %0d, while every engine had a request queued",
+                         b, turn_order[b][i], turn_order[b][i - 1]));
+          break;
+        end
+      turn_lock[b] = -1;
+    end
+  endtask
+
+  function automatic int engine_sends_to(int engine, int id);
+    int count;
+    count = 0;
+    for (int t = 0; t < THREADS; t++)
+      if (waiting_lock[context_of(engine, t)] == id)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_quiet_threads();
+    while (idle_threads < CONTEXTS)
+      tick();
+  endtask
+
+  // Every bank answers at both ends with a hold error: each engine takes a
+  // lock of bank e mod 8 four times through aliasing keys, and a fifth
+  // acquire fails.
+  task automatic hold_errors_everywhere();
+    int ctx;
+    int id;
+    int offset;
+    offset = random_below(LOCKS);
+    for (int e = 0; e < ENGINES; e++) begin
+      ctx = context_of(e, 5 + e % 4);
+      id = tsu_hash::lock_id(e % BANKS, (offset + 61 * e) % LOCKS);
+      claim(ctx, 16'(random_word()));
+      for (int i = 0; i <= MAX_HOLDS; i++)
+        push_step(ctx, STEP_ACQUIRE, key_for(id));
+      for (int i = 0; i < MAX_HOLDS; i++)
+        push_step(ctx, STEP_RELEASE, key_for(id));
+    end
+    wait_quiet(2000);
+  endtask
+
+  task automatic test_answers();
+    int spare;
+    power_up(8);
+    spare = context_of(0, 31);
+    wait_init(spare);
+    expect_status(spare, 8'h00);
+
+    config_from_every_engine();
+    wait_quiet(2000);
+    expect_status(spare, 8'h00);
+
+    hold_errors_everywhere();
+    bank_turns(0, 5);
+    bank_turns(5, 3);
+    expect_status(spare, 8'h00);
+
+    second_requests(0, 0);
+    expect_status(spare, 8'h80);
+    second_requests(THREADS - 1, 1);
+    expect_status(context_of(0, 0), 8'h80);
+
+    fill_grant_credits(4);
+    answers_held(1, 20);
+    fill_grant_credits(5);
+    answers_held(0, 9);
+    hold_bank_grants(3, ENGINES / 2, ENGINES / 2);
+    drain_bank_grants(3, ENGINES / 2, ENGINES / 2);
+    hold_bank_grants(2, 0, ENGINES / 2);
+    drain_bank_grants(2, 0, ENGINES / 2);
+    expect_status(spare, 8'h08);
     drain_and_finish();
   endtask
 
@@ -2031,6 +2495,7 @@ module tsu_tb;
     lock_requests = 0;
     transfers = 0;
     latency_on = 0;
+    config_watch = 0;
     trace_on = 0;
     measuring = 0;
     credits_out = 0;
@@ -2059,6 +2524,7 @@ module tsu_tb;
       "rob": test_rob();
       "backpressure": test_backpressure();
       "nested": test_nested();
+      "answers": test_answers();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
