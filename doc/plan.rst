@@ -608,6 +608,11 @@ the top. A figure is printed as a line ``FIGURE name value``.
                      interval.
    ``nested``        Aliasing keys, and random nested locks in increasing
                      (bank, lock index) order under a watchdog.
+   ``answers``       Configuration from every engine at once, hold errors
+                     from every bank at both ends, the bank arbiter's order,
+                     second and third waited requests from every waiting
+                     thread, grant credits run dry with answers held, and
+                     grant FIFOs drained from full.
    ================  =======================================================
 
 .. table:: Figures
