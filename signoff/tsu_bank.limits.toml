@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_hot_lock_ops_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: the placed bank at the partition's 62% gives a die of 96.8 x 88.8 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8700

@@ -27,6 +27,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# The engines abut: 380 ps outside. Listed ahead of "*", since the first match binds.
+[[timing.port]]
+name = "eng_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 # Traffic manager, dispatcher, reset and test ports: 475 ps outside.
 [[timing.port]]
 name = "*"
@@ -35,13 +42,6 @@ input_ns = [0.0, 0.475]
 output_ns = [0.0, 0.475]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
-
-# The engines abut: 380 ps outside.
-[[timing.port]]
-name = "eng_*"
-modes = ["func"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "tm_*"
@@ -85,3 +85,9 @@ max = 15
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# Outline at RTL freeze: eight banks at the partition's 62%, a 75 um spine, 25 um bands and
+# 8.64 um channels give a die of 270.7 x 431.7 um.
+[[goal]]
+figure = "die_area_um2"
+max = 118000
