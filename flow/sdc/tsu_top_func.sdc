@@ -33,14 +33,12 @@ set_load 10 [get_ports -filter "direction == output" {tm_* dsp_*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Engine ports. The engines abut and need only 380 ps outside, but the sign-off
-# limits bind the 475 ps of the other ports to these too, so we time them at
-# 475 ps. Every engine port has its register beside the pin, which leaves room.
+# Engine ports: the engines abut and take 380 ps outside
 set engine_inputs [get_ports -filter "direction == input" eng_*]
 set engine_outputs [get_ports -filter "direction == output" eng_*]
-set_input_delay {*}$outside -max 475 $engine_inputs
+set_input_delay {*}$outside -max 380 $engine_inputs
 set_input_delay {*}$outside -min 0 $engine_inputs
-set_output_delay {*}$outside -max 475 $engine_outputs
+set_output_delay {*}$outside -max 380 $engine_outputs
 set_output_delay {*}$outside -min 0 $engine_outputs
 
 # Traffic manager, dispatcher, reset and test ports, 475 ps outside
