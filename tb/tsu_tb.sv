@@ -17,6 +17,7 @@ module tsu_tb;
   localparam int TRACE_CYCLES = 32768;
   localparam int POOL_SLOTS = 64;
   localparam int WORKLOAD_WINDOW = 50000;
+  localparam int WORKLOAD_LOCK_THREADS = 16;
 
   // A request is written into its bank queue three cycles after it enters
   // the port register, so we take that as its earliest issue cycle.
@@ -197,7 +198,6 @@ module tsu_tb;
   int skip_count;
   int first_skip;
   bit [47:0] first_keys [ENGINES];
-  int packet_count;
   int hot_lock;
   int pool_size;
   int pool [POOL_SLOTS];
@@ -214,6 +214,14 @@ module tsu_tb;
   bit [63:0] offer_data;
   int head_wait;
   bit measuring;
+
+  // Workload load as offered and as taken
+  bit lock_threads_on;
+  longint lock_offered;
+  longint lock_held;
+  longint packets_offered;
+  int packets_issued;
+  int backlog_min;
 
   // Completed entries reported on dsp_retire_ and not yet transferred
   localparam int OUTPUT_QUEUE = 3;
@@ -631,6 +639,9 @@ module tsu_tb;
     offer_held = tm_valid === 1'b1 && !ready;
     offer_data = tm_data;
 
+    if (measuring && model.rob.fill() < backlog_min)
+      backlog_min = model.rob.fill();
+
     // Retire reports in sequence order
     if (dsp_retire_valid === 1'b1) begin
       progress_cycle = cycle;
@@ -813,20 +824,15 @@ module tsu_tb;
 
   function automatic void start_packet(int ctx, bit [15:0] seq);
     bit [47:0] key;
-    int count;
     claim(ctx, seq);
     case (traffic)
 
-      // Locks held in turn, 176 lock operations for every 25 completions,
-      // so one completion a cycle asks a little over seven of them
+      // One lock, then the completion. The lock threads keep the banks
+      // full, so a packet with more lock work here could outlast the window.
       TRAFFIC_WORKLOAD: begin
-        count = (packet_count * 13) % 25 < 13 ? 4 : 3;
-        packet_count++;
-        for (int i = 0; i < count; i++) begin
-          key = key_for(random_below(LOCK_IDS));
-          push_step(ctx, STEP_ACQUIRE, key);
-          push_step(ctx, STEP_RELEASE, key);
-        end
+        key = key_for(random_below(LOCK_IDS));
+        push_step(ctx, STEP_ACQUIRE, key);
+        push_step(ctx, STEP_RELEASE, key);
         push_step(ctx, STEP_COMPLETE, random_payload());
       end
 
@@ -854,11 +860,33 @@ module tsu_tb;
     endcase
   endfunction
 
+  // Lock threads of the workload, refilled with hashed locks taken in turn
+  function automatic void feed_lock_threads();
+    int ctx;
+    bit [47:0] key;
+    for (int e = 0; e < ENGINES; e++)
+      for (int t = 0; t < WORKLOAD_LOCK_THREADS; t++) begin
+        ctx = context_of(e, t);
+        if (thread_busy[ctx])
+          continue;
+        claim(ctx, 16'(random_word()));
+        for (int i = 0; i < 4; i++) begin
+          key = key_for(random_below(LOCK_IDS));
+          push_step(ctx, STEP_ACQUIRE, key);
+          push_step(ctx, STEP_RELEASE, key);
+        end
+      end
+  endfunction
+
   // Dispatcher: sequence numbers in order, within the window of the head
   function automatic void dispatch();
     int ctx;
     int issued;
     bit [15:0] seq;
+    if (lock_threads_on)
+      feed_lock_threads();
+    if (measuring && dispatch_on)
+      packets_offered += longint'(idle_threads < dispatch_per_cycle ? idle_threads : dispatch_per_cycle);
     if (!dispatch_on || idle_threads == 0)
       return;
     issued = 0;
@@ -882,6 +910,8 @@ module tsu_tb;
       seq = dispatch_next;
       dispatch_next++;
       issued++;
+      if (measuring)
+        packets_issued++;
       if (skip_percent > 0 && skip_count < SKIP_SLOTS && random_below(100) < skip_percent) begin
         queue_skip(seq, 1);
         continue;
@@ -1038,11 +1068,16 @@ module tsu_tb;
 
   // Each engine sends at most one request a cycle, injected words first.
   // Threads take turns, and a release or completion goes ahead of an
-  // acquire, since it frees a lock or fills the reorder buffer.
+  // acquire, since it frees a lock or fills the reorder buffer. In the
+  // workload the packets' steps also go ahead of the lock threads', since
+  // the reorder buffer waits on them.
   function automatic void send_requests();
     int ctx;
     int thread;
     int chosen;
+    int rank;
+    int best;
+    bit lock_ready;
     bit sent;
     bit [95:0] word;
     for (int e = 0; e < ENGINES; e++) begin
@@ -1063,6 +1098,8 @@ module tsu_tb;
       if (sent || (send_percent < 100 && random_below(100) >= send_percent))
         continue;
       chosen = -1;
+      best = 4;
+      lock_ready = 0;
       for (int k = 0; k < THREADS; k++) begin
         thread = (next_thread[e] + k) % THREADS;
         ctx = context_of(e, thread);
@@ -1070,14 +1107,24 @@ module tsu_tb;
           continue;
         if (program_kind[ctx][program_head[ctx]] == STEP_DELAY)
           continue;
+        if (!step_class(ctx))
+          lock_ready = 1;
         if (!have_credit(e, step_class(ctx)))
           continue;
-        if (chosen < 0)
+        rank = program_kind[ctx][program_head[ctx]] == STEP_ACQUIRE ? 1 : 0;
+        if (traffic == TRAFFIC_WORKLOAD && thread_reserved[ctx])
+          rank += 2;
+        if (rank < best) begin
           chosen = thread;
-        if (program_kind[ctx][program_head[ctx]] != STEP_ACQUIRE) begin
-          chosen = thread;
-          break;
+          best = rank;
         end
+      end
+
+      // Offered lock requests, counted whether or not a credit is there
+      if (measuring && lock_ready) begin
+        lock_offered++;
+        if (!have_credit(e, 0))
+          lock_held++;
       end
       if (chosen >= 0) begin
         send_step(e, context_of(e, chosen));
@@ -1317,7 +1364,6 @@ module tsu_tb;
     dispatch_per_cycle = 4;
     skip_percent = 0;
     pool_size = 0;
-    packet_count = 0;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1358,6 +1404,9 @@ module tsu_tb;
   //--------------------------------------------------------------------------
   // Sustained workload
 
+  // Threads 0 to 15 of every engine take and release hashed locks without
+  // end, so every engine has a lock request waiting. Threads 16 to 31 run
+  // the dispatcher's packets, which it offers faster than the window opens.
   task automatic test_workload();
     int start;
     int backlog;
@@ -1368,6 +1417,10 @@ module tsu_tb;
     power_up(8);
     traffic = TRAFFIC_WORKLOAD;
     hold_idle_lanes = 1;
+    for (int e = 0; e < ENGINES; e++)
+      for (int t = 0; t < WORKLOAD_LOCK_THREADS; t++)
+        thread_reserved[context_of(e, t)] = 1;
+    lock_threads_on = 1;
     dispatch_on = 1;
 
     // Warm up until completed entries wait in the buffer with tm_ready high
@@ -1390,10 +1443,23 @@ module tsu_tb;
     locks_before = lock_requests;
     transfers_before = transfers;
     credits_out = 0;
+    lock_offered = 0;
+    lock_held = 0;
+    packets_offered = 0;
+    packets_issued = 0;
+    backlog_min = ROB_ENTRIES;
     measuring = 1;
     settle(WORKLOAD_WINDOW);
     measuring = 0;
+    lock_threads_on = 0;
     $display("workload: %0.1f lock credits out on average", real'(credits_out) / real'(WORKLOAD_WINDOW));
+    $display("workload: lock requests per 1000 cycles offered %0.1f, accepted %0.1f, held for a credit %0.1f",
+             real'(lock_offered) * 1000.0 / real'(WORKLOAD_WINDOW),
+             real'(lock_requests - locks_before) * 1000.0 / real'(WORKLOAD_WINDOW),
+             real'(lock_held) * 1000.0 / real'(WORKLOAD_WINDOW));
+    $display("workload: packets per 1000 cycles offered %0.1f, issued in the window %0.1f, %0d completed entries waiting at least",
+             real'(packets_offered) * 1000.0 / real'(WORKLOAD_WINDOW),
+             real'(packets_issued) * 1000.0 / real'(WORKLOAD_WINDOW), backlog_min);
     lock_rate = real'(lock_requests - locks_before) * 1000.0 / real'(WORKLOAD_WINDOW);
     release_rate = real'(transfers - transfers_before) * 1000.0 / real'(WORKLOAD_WINDOW);
     $display("workload: window of %0d cycles from cycle %0d, %0d completed entries waiting at its start",
@@ -2498,6 +2564,7 @@ module tsu_tb;
     config_watch = 0;
     trace_on = 0;
     measuring = 0;
+    lock_threads_on = 0;
     credits_out = 0;
     probe_armed = 0;
     credit_round_trip = -1;
