@@ -9,6 +9,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/test_checks.mk
+include scripts/results.mk
 include tools/sim.mk
 
 .PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top power-sources picture
@@ -19,6 +20,7 @@ help:
 	@echo "make sim        both benches in the simulator, four-state"
 	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command"
 	@echo "make own-checks the project's own checks: flat timing, floorplan and scan, Vt share, with self-tests"
+	@echo "make results    latency at every bank and the hot-lock rate, on the RTL and the final netlists"
 	@echo "make picture    the layout pictures in doc/images"
 
 test:
