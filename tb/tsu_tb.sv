@@ -222,6 +222,8 @@ module tsu_tb;
   longint packets_offered;
   int packets_issued;
   int backlog_min;
+  int packet_start [ROB_ENTRIES];
+  int packet_age_max;
 
   // Completed entries reported on dsp_retire_ and not yet transferred
   localparam int OUTPUT_QUEUE = 3;
@@ -910,6 +912,7 @@ module tsu_tb;
       seq = dispatch_next;
       dispatch_next++;
       issued++;
+      packet_start[int'(seq) % ROB_ENTRIES] = cycle;
       if (measuring)
         packets_issued++;
       if (skip_percent > 0 && skip_count < SKIP_SLOTS && random_below(100) < skip_percent) begin
@@ -1008,6 +1011,8 @@ module tsu_tb;
                        model.rob.head));
       else
         entry_state[int'(request.seq) % ROB_ENTRIES] = 1;
+      if (measuring && cycle - packet_start[int'(request.seq) % ROB_ENTRIES] > packet_age_max)
+        packet_age_max = cycle - packet_start[int'(request.seq) % ROB_ENTRIES];
     end
 
     issue_cycle = cycle + 1 + QUEUE_ENTRY_CYCLES;
@@ -1448,6 +1453,7 @@ module tsu_tb;
     packets_offered = 0;
     packets_issued = 0;
     backlog_min = ROB_ENTRIES;
+    packet_age_max = 0;
     measuring = 1;
     settle(WORKLOAD_WINDOW);
     measuring = 0;
@@ -1460,6 +1466,8 @@ module tsu_tb;
     $display("workload: packets per 1000 cycles offered %0.1f, issued in the window %0.1f, %0d completed entries waiting at least",
              real'(packets_offered) * 1000.0 / real'(WORKLOAD_WINDOW),
              real'(packets_issued) * 1000.0 / real'(WORKLOAD_WINDOW), backlog_min);
+    $display("workload: a completion was sent at most %0d cycles after its packet was dispatched",
+             packet_age_max);
     lock_rate = real'(lock_requests - locks_before) * 1000.0 / real'(WORKLOAD_WINDOW);
     release_rate = real'(transfers - transfers_before) * 1000.0 / real'(WORKLOAD_WINDOW);
     $display("workload: window of %0d cycles from cycle %0d, %0d completed entries waiting at its start",
