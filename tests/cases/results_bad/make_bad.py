@@ -21,8 +21,9 @@ def late_wrapper(name, inner, ends, cycles):
     """Module name with tsu_bank's ports around inner, its grants at the given ends some cycles late."""
     late = {f"gnt_{end[0]}_{field}" for end in ends for field in ("valid", "data")}
     widths = {port: width for _, port, width in BANK_PORTS}
+    delay = "a cycle" if cycles == 1 else f"{cycles} cycles"
     lines = [f"// Written by tests/cases/results_bad/make_bad.py: {inner} with the {' and '.join(ends)} grants "
-             f"{cycles} cycles late", "", f"module {name} ("]
+             f"{delay} late", "", f"module {name} ("]
     ports = []
     for direction, port, width in BANK_PORTS:
         span = f"[{width - 1}:0] " if width > 1 else ""
@@ -85,7 +86,8 @@ def main():
         if args.cycles < 1:
             sys.exit(f"make_bad: {args.cycles} cycles")
         text = late_wrapper(args.name, args.inner, ends, args.cycles)
-        note = f"{args.name}: {args.inner} with the {args.ends} grants {args.cycles} cycles late"
+        delay = "a cycle" if args.cycles == 1 else f"{args.cycles} cycles"
+        note = f"{args.name}: {args.inner} with the {' and '.join(ends)} grants {delay} late"
     else:
         text = args.source.read_text()
         if args.command == "rename":
