@@ -90,6 +90,15 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 85,263 (73.9%)
+   * - results-final
+     - both
+     - RTL and final netlists simulated, results met
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -190,3 +199,13 @@ top-signoff
   points on M7 only. The west banks' pins read the lowest voltages, spine
   cells 1 to 9% below the supply. This stays open. No whole run has been
   recorded for the top, and none was made after the fixes.
+
+results-final
+  ``make results`` on commit c0c6184 ran the latency and hot-lock runs on
+  the RTL and on the final netlists of both levels (bank of 20:40 UTC, top
+  of 20:48 UTC). Uncontended latency was 9 cycles at each of the eight banks
+  and 5 cycles on each of the bank's 16 lanes, and the hot lock moved at
+  1,000 operations per 1,000 cycles at both levels, on the RTL and the
+  netlists alike. The check failed on every bad input of its self-test. The
+  figures, the bad inputs and what stays open are in Latency and hot-lock
+  results.
