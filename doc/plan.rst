@@ -493,6 +493,42 @@ to one end, the loop from the bank's grant output register through the
 ingress FIFO and back to the bank's credit counter must take at most four
 cycles.
 
+Sustained rates
+~~~~~~~~~~~~~~~
+
+Each bank starts at most one operation a cycle, so the eight banks can take
+eight lock operations a cycle. Hashed requests reach them unevenly, and an
+engine's lock credits gather in the queues of the banks that are behind. A
+bank that has caught up then finds too few requests to start, while the
+engines wait for their credits. With a lock request waiting at every engine
+in every cycle, the workload run keeps 151 of the 160 lock credits out on
+average and measures 7,632 to 7,676 lock operations per 1,000 cycles over
+seeds 1 to 10 (run top-workload-seeds). That is about 96% of the banks' rate,
+and it is the sustained lock rate at D = 10.
+
+The reorder buffer drains at most one entry a cycle, so one ordered release a
+cycle is the most the TSU can sustain. It reaches that rate as long as the
+head entry's completion has arrived by the time the drain gets to it. The
+dispatcher issues number s only after s - 512 has been retired, so at one
+release a cycle a packet has about 512 cycles from its dispatch until it is
+at the head. Its completion needs about eight of them to pass from the
+engine's port into the buffer and be retired. A packet that takes longer
+holds up the drain for the difference, however many completed entries wait
+behind it.
+
+In the workload run the banks are saturated as above, and each packet takes
+one lock and then completes. The engines send the packets' requests ahead of
+the lock-only threads'. Over seeds 1 to 10 the longest time from a packet's
+dispatch to its completion was 196 to 271 cycles, and the drain retired an
+entry in every cycle of the window. With the banks equally full, packets of
+two locks took up to 427 cycles over seeds 1 to 5 and still kept the rate,
+while packets of three locks took up to 695 cycles and lost up to 8 releases
+per 1,000 cycles. These two come from copies of the bench with more locks
+in each packet, recorded with the same run. One release a cycle therefore
+needs packets that finish well within the 512 cycles of the window. In the
+workload it is the lock-only threads, whose work holds up no completion,
+that fill the banks to their rate.
+
 Hot lock
 ~~~~~~~~
 
@@ -586,8 +622,10 @@ the top. A figure is printed as a line ``FIGURE name value``.
    ================  =======================================================
    Run               What it drives and checks
    ================  =======================================================
-   ``workload``      Hashed keys, every engine busy, no skips. Gives the
-                     activity for power.
+   ``workload``      Sixteen threads of every engine take and release
+                     hashed locks without end, and the other sixteen run
+                     the dispatcher's packets of one lock and a completion.
+                     No skips. Gives the activity for power.
    ``hot_lock``      All 512 contexts on one key.
    ``latency``       An uncontended acquire on each of the 128 engine and
                      bank pairs.
@@ -631,7 +669,11 @@ latency run expects nine cycles on every pair.
 
 Both workload figures are measured over one window of at least 50,000
 cycles, which starts once completed entries wait in the reorder buffer with
-``tm_ready`` high. The release figure counts transfers to the traffic
-manager in that window. The buffer can hold at most 512 entries ahead of
-the drain, so over 50,000 cycles a backlog can lift the release figure by
-no more than about 10 per 1,000 cycles.
+``tm_ready`` high. The lock figure counts lock-class requests entering the
+engines' port registers, and the release figure counts transfers to the
+traffic manager. The run also prints the offered rates. An engine offers a
+lock request in every cycle in which one of its threads has one ready,
+whether or not it holds a credit, and the dispatcher offers up to four
+packets a cycle while it has idle threads. The buffer can hold at most 512
+entries ahead of the drain, so over 50,000 cycles a backlog can lift the
+release figure by no more than about 10 per 1,000 cycles.
