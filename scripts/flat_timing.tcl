@@ -374,6 +374,59 @@ figure derated_insertion_early_min_ps [format %.1f $earliest]
 figure derated_insertion_late_max_ps [format %.1f $latest]
 figure derated_skew_ps [format %.1f [expr {$latest - $earliest}]]
 
+# Registers at each engine's pins, for the insertion report: those that an engine input reaches
+# and those that reach an engine output. Only a session that asks for them lists them.
+if {[info exists ::env(FLAT_ENGINES)]} {
+  set engines $::env(FLAT_ENGINES)
+  set widths {}
+  foreach port [get_ports eng_*] {
+    if {![regexp {^(eng_[a-z_]+)\[(\d+)\]$} [get_full_name $port] -> bus bit]} {
+      fail "engine port [get_full_name $port] has no bit index"
+    }
+    if {![dict exists $widths $bus] || [dict get $widths $bus] <= $bit} {
+      dict set widths $bus [expr {$bit + 1}]
+    }
+  }
+  if {![dict size $widths]} {
+    fail "no engine ports"
+  }
+  set engine_list [open $out/engine_pins.txt w]
+  set listed 0
+  foreach port [get_ports eng_*] {
+    set name [get_full_name $port]
+    regexp {^(eng_[a-z_]+)\[(\d+)\]$} $name -> bus bit
+    set engine [expr {$bit / ([dict get $widths $bus] / $engines)}]
+    if {[get_property $port direction] eq "input"} {
+      set clock_pins {}
+      foreach end [get_fanout -from $port -endpoints_only -flat] {
+        if {[$end is_top_level_port]} {
+          continue
+        }
+        foreach pin [get_pins -of_objects [$end instance] -filter "direction == input"] {
+          if {[sta::is_clock $pin]} {
+            lappend clock_pins $pin
+          }
+        }
+      }
+      set side input
+    } else {
+      set clock_pins [lmap start [get_fanin -to $port -startpoints_only -flat] {
+        expr {[$start is_top_level_port] ? [continue] : $start}
+      }]
+      set side output
+    }
+    if {![llength $clock_pins]} {
+      fail "no register at engine port $name"
+    }
+    foreach pin $clock_pins {
+      puts $engine_list "$engine $side $name [get_full_name $pin]"
+      incr listed
+    }
+  }
+  close $engine_list
+  figure engine_pin_registers $listed
+}
+
 # Cost of the session, then the figures, written whole or not at all
 set status [open /proc/self/status]
 set peak 0
