@@ -11,6 +11,7 @@ include scripts/flat.mk
 include scripts/test_checks.mk
 include scripts/results.mk
 include tools/sim.mk
+include flow/views.mk
 
 .PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top power-sources picture
 
@@ -22,6 +23,9 @@ help:
 	@echo "make own-checks the project's own checks: flat timing, floorplan and scan, Vt share, with self-tests"
 	@echo "make results    latency at every bank and the hot-lock rate, on the RTL and the final netlists"
 	@echo "make picture    the layout pictures in doc/images"
+	@echo "make views      hand-off views of both levels from the final databases, into build/views"
+	@echo "make pin-order  pin order of the engine edges, checked against the floorplan"
+	@echo "make insertion-report  clock insertion at the engine ports over both levels"
 
 test:
 	bash scripts/ci_test.sh
