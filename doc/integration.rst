@@ -203,8 +203,8 @@ every input, ``eng_*`` and ``scan_out`` outputs see 4 fF, and ``tm_*`` and
 ``dsp_*`` outputs 10 fF.
 
 The SDCs take the reference of their budgets from the sign-off command's
-helper (``at_mean_arrival``), which picks the register whose clock arrival
-is nearest the mean. A tool without that helper must be given the
+procedure (``at_mean_arrival``), which picks the register whose clock arrival
+is nearest the mean. A tool without that procedure must be given the
 ``-reference_pin`` of each budget by hand.
 
 Duties of the engines and the dispatcher
@@ -228,7 +228,7 @@ dropped with an error.
   h[12:3] (Arugula-TSU interface, section Key hash).
 * A thread has at most one acquire or configuration access outstanding.
 * Request words keep their reserved bits at zero.
-* The dispatcher issues or skips sequence number s only after
+* The dispatcher dispatches or skips sequence number s only after
   ``dsp_retire_`` has reported s - 512, so every packet in flight fits the
   reorder buffer's window of 512, and it skips only numbers that no engine
   will complete.
