@@ -2111,7 +2111,56 @@ module tsu_tb;
     if (held == 0)
       fail("backpressure: no answer was held for lack of grant credits");
     model.locks.order_slack = ORDER_SLACK;
+    full_queues_every_bank();
     drain_and_finish();
+  endtask
+
+  // Every bank in turn takes the lock traffic of all 512 threads on a pool
+  // of its own locks. It issues one request a cycle, so each engine keeps
+  // its D credits in that bank's queue, and the queue's head passes every
+  // entry while the queue is full.
+  task automatic full_queues_every_bank();
+    int credits_out_cycles [ENGINES];
+    int least;
+    int start;
+    dispatch_on = 0;
+    wait_quiet(4000);
+    traffic = TRAFFIC_LOCKS;
+    take_percent = 100;
+    dispatch_per_cycle = ENGINES;
+    dispatch_budget = -1;
+    pool_size = POOL_SLOTS;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < pool_size; i++)
+        pool[i] = tsu_hash::lock_id(b, random_below(LOCKS));
+      for (int e = 0; e < ENGINES; e++)
+        credits_out_cycles[e] = 0;
+      dispatch_on = 1;
+      settle(CONTEXTS / ENGINES + 8);
+      dispatch_on = 0;
+      start = cycle;
+      while (!quiet()) begin
+        tick();
+        for (int e = 0; e < ENGINES; e++)
+          if (model.credits.lock_credits[e] == 0)
+            credits_out_cycles[e]++;
+        if (cycle - start > 8000) begin
+          fail($sformatf("full queues: bank %0d did not settle within 8000 cycles", b));
+          finish_run();
+        end
+      end
+      least = credits_out_cycles[0];
+      for (int e = 1; e < ENGINES; e++)
+        if (credits_out_cycles[e] < least)
+          least = credits_out_cycles[e];
+      $display("backpressure: bank %0d took every engine's requests in %0d cycles, each engine had all its lock credits out for at least %0d",
+               b, cycle - start, least);
+      if (least < 10 * QUEUE_DEPTH)
+        fail($sformatf("full queues: an engine had all its lock credits out in bank %0d for only %0d cycles",
+                       b, least));
+    end
+    pool_size = 0;
+    traffic = TRAFFIC_NONE;
   endtask
 
   //--------------------------------------------------------------------------
