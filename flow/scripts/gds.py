@@ -2,8 +2,10 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -38,6 +40,28 @@ def placed_cells(cell):
     return counts
 
 
+def same_drawing(first, second):
+    """Whether two cells hold the same shapes on the same layers and the same child cells."""
+    def drawing(cell):
+        layout = cell.layout()
+        shapes = {}
+        for index in layout.layer_indexes():
+            region = db.Region(cell.shapes(index))
+            if not region.is_empty():
+                info = layout.get_info(index)
+                shapes[(info.layer, info.datatype)] = region
+        children = sorted((instance.cell.name, str(instance.trans)) for instance in cell.each_inst())
+        return shapes, children
+
+    first_shapes, first_children = drawing(first)
+    second_shapes, second_children = drawing(second)
+    if first_children != second_children or set(first_shapes) != set(second_shapes):
+        return False
+    if first.layout().dbu != second.layout().dbu:
+        return False
+    return all((first_shapes[key] ^ second_shapes[key]).is_empty() for key in first_shapes)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -65,10 +89,25 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    # A block's GDS carries its own copies of the kit's cells and of the vias it shares with this
+    # level. Those go in once: a copy that is drawn already is emptied before the merge, and a
+    # copy that differs from the drawn one stops the run.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.AddToCell
-    for path in args.gds:
-        layout.read(path, merge)
+    with tempfile.TemporaryDirectory() as scratch:
+        for number, path in enumerate(args.gds):
+            incoming = db.Layout()
+            incoming.read(path)
+            for cell in incoming.each_cell():
+                drawn = layout.cell(cell.name)
+                if drawn is None or drawn.is_empty():
+                    continue
+                if not same_drawing(drawn, cell):
+                    sys.exit(f"gds: {cell.name} in {path} differs from the cell of that name drawn already")
+                cell.clear()
+            trimmed = os.path.join(scratch, f"{number}.gds")
+            incoming.write(trimmed)
+            layout.read(trimmed, merge)
 
     # Only the block's own tree goes out.
     result = db.Layout()
