@@ -517,7 +517,7 @@ must be at least three cycles long at the bank's pin. It raises
 samples ``rst_n`` high, that edge included (two reset stages and 128 clear
 cycles), and starts no operation before. Uncontended, a
 request whose valid is at the pin before edge t leaves its queue with a
-``req_deq`` pulse after edge t+3, and its grant, or its ``err_`` pulse,
+``req_deq`` pulse after edge t+2, and its grant, or its ``err_`` pulse,
 appears after edge t+5. ``req_deq`` pulses in issue order, at most one bit a
 cycle. The arbiter gives engine 0 first priority after reset and then
 rotates its priority past each winner.
