@@ -8,6 +8,7 @@ include flow/top.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/hold.mk
 include scripts/test_checks.mk
 include scripts/results.mk
 include tools/sim.mk
