@@ -72,9 +72,9 @@ BANK_CTS_MAX_SLEW := 50
 BANK_CTS_MEMORY_FEED_LEVEL := 2
 
 # Hold is repaired to zero, because under the sign-off aim the slack already holds what
-# switching neighbours take. Inputs may change at the mean clock arrival, the scan chains run
-# flop to flop and the memories ask 50 ps of hold, so hold repair adds about 6,800 buffers,
-# more than its default cap of a fifth of the cells.
+# switching neighbours take. Inputs may change at the mean clock arrival and the memories ask
+# 50 ps of hold, so hold repair adds about 2,100 cells, with the scan links kept within clock
+# leaves. The cap stays well above that.
 BANK_HOLD_MARGIN := 0
 BANK_HOLD_BUFFER_PCT := 60
 

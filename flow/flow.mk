@@ -166,7 +166,8 @@ $(BANK_BUILD)/cts/%: private STAGE_SETTINGS = $(bank_corner_settings) BANK_CLOCK
   BANK_CTS_BUFFERS BANK_CTS_ROOT_BUFFER BANK_CTS_MAX_SKEW BANK_CTS_MAX_SLEW BANK_CTS_MEMORY_FEED_LEVEL \
   BANK_SETUP_MARGIN BANK_HOLD_MARGIN BANK_HOLD_BUFFER_PCT
 $(BANK_BUILD)/cts/%: private STAGE_INPUT = $(BANK_BUILD)/place/place.odb
-$(BANK_BUILD)/cts/inputs.sha: $(BANK_BUILD)/place/place.odb flow/scripts/cts.tcl $(bank_corner_inputs) \
+$(BANK_BUILD)/cts/inputs.sha: $(BANK_BUILD)/place/place.odb flow/scripts/cts.tcl flow/scripts/scan_order.tcl \
+  $(bank_corner_inputs) \
   $(PNR_TREE_HOOK_FILES) FORCE
 	$(write_stamp)
 

@@ -131,10 +131,11 @@ top_corner_inputs = $(top_layout_inputs) flow/scripts/open_corners.tcl flow/scri
 top_clock_settings = CLOCK_PORT BANK_CELL MEMORY_CELL CLOCK_WIRE_LAYER CTS_MAX_SLEW
 
 $(TOP_BUILD)/cts/%: private STAGE_SETTINGS = $(top_clock_settings) TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS \
-  CTS_ROOT_BUFFER CTS_MAX_SKEW BANK_INSERTION PAD_BUFFER CLOCK_TOLERANCE CLOCK_PADS_MAX SETUP_MARGIN \
-  HOLD_MARGIN HOLD_BUFFER_PCT
+  CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MEMORY_LEAD BANK_INSERTION PAD_BUFFER CLOCK_TOLERANCE CLOCK_PADS_MAX \
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PCT
 $(TOP_BUILD)/cts/%: private STAGE_INPUT = $(TOP_BUILD)/place/$(TOP_DESIGN).odb
-$(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/$(TOP_DESIGN).odb flow/scripts/top_cts.tcl $(top_corner_inputs) \
+$(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/$(TOP_DESIGN).odb flow/scripts/top_cts.tcl \
+  flow/scripts/scan_order.tcl $(top_corner_inputs) \
   $(PNR_TREE_HOOK_FILES) FORCE
 	$(top_stamp)
 

@@ -120,6 +120,10 @@ dict for {memory iterms} $memories {
     [expr {$nearest_distance / double($units)}]]
 }
 
+# Scan links within clock leaves
+source $::env(SCRIPTS_DIR)/scan_order.tcl
+scan_order_by_leaf
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)

@@ -174,10 +174,51 @@ dict for {memory iterms} $memories {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(SCRIPTS_DIR)/top_clock.tcl
+set ::clock_tree_built 1
+
+# The memories ask 50 ps of hold at every input, and a leaf's depth clocked them up to 70 ps
+# after the registers' mean, which cost three or four hold buffers on each input. Each memory's
+# buffer therefore moves up the register tree a level at a time, towards the lead ahead of that
+# mean at the slow corner, and back again where the last step went further past it.
+set registers [mean_clock_arrival clk slow]
+dict for {memory iterms} $memories {
+  set pin [get_full_name [get_pins "[$memory getName]/[[[lindex $iterms 0] getMTerm] getName]"]]
+  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  set offset [expr {[rise_arrival $pin slow] - $registers}]
+  while {$offset > -$::env(CTS_MEMORY_LEAD)} {
+    set feed [[$buffer findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set upper [$driver getInst]
+    if {![string match BUF* [[$upper getMaster] getName]] || $upper in $trunk_cells
+        || [$upper getName] eq "clk_registers"} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$upper findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [expr {[rise_arrival $pin slow] - $registers}]
+    if {abs($moved + $::env(CTS_MEMORY_LEAD)) > abs($offset + $::env(CTS_MEMORY_LEAD))} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set offset $moved
+  }
+  puts [format "cts: %s clocked %.1f ps from the registers' mean, from %s" [$memory getName] $offset \
+    [[[$buffer findITerm A] getNet] getName]]
+}
+
+# Scan links within clock leaves
+source $::env(SCRIPTS_DIR)/scan_order.tcl
+scan_order_by_leaf
 
 # The banks' own insertion, midway between their earliest and latest register. A view written
 # before the bank had a tree has none, and the planned figure stands in for it.
-source $::env(SCRIPTS_DIR)/top_clock.tcl
 lassign [bank_latency slow $::env(CTS_MAX_SLEW)] bank_earliest bank_latest
 if {$bank_latest > 0} {
   set bank_insertion [expr {($bank_earliest + $bank_latest) / 2}]
@@ -205,7 +246,6 @@ proc remove_pad {pad} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-set ::clock_tree_built 1
 set bank_names [lmap iterm $bank_pins {get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
 set pads {}
 set last_gap ""
