@@ -109,6 +109,25 @@ without fill, memories and banks included where placed.
      - not run
      - not run
 
+   * - bank-hold-classes
+     - tsu_bank
+     - GDS
+     - +60.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 5,360 (65.4%)
+   * - top-hold-classes
+     - tsu_top
+     - GDS after ECO
+     - +35.1
+     - 0
+     - +5.9
+     - 0 at adjustment 0.05
+     - 0
+     - 85,281 (73.9%)
+
 Records
 -------
 
@@ -226,3 +245,22 @@ top-workload-seeds
   take one lock, so the figures are 7,632 to 7,676 lock operations and
   1,000 releases per 1,000 cycles at every seed from 1 to 10. The record is
   Top workload at every seed.
+
+bank-hold-classes, top-hold-classes
+  Hold repair had put 4,967 cells in the bank and 22,491 at the top. Sorted
+  by cause with ``make hold-classes``, the largest class at both levels was
+  the scan inputs: links from a flop on one clock leaf to a flop on another
+  carry the derates of the unshared tree, and most needed a cell, where
+  links within a leaf needed none. The clock tree stage now orders each run
+  of the chains by leaf, and moves the top's reorder memories up the
+  register tree to about 20 ps ahead of the registers' mean. The bank came
+  to 2,132 hold cells, 17,082 cells and 65.4% routed (from 67.3%), with
+  setup +60.3 ps. The top came to 12,219 hold cells, but to 106,230 cells,
+  since on its new placement the route stage's setup repair added 21,032
+  buffers. That placement routed only at a layer adjustment of 0.05, given
+  on the command line, and the committed 0.1 stops on one gcell edge with
+  the old clock scripts too. Flat timing passed 20 of 20 (setup +88.2 ps,
+  hold +10.9 ps, insertion 491.1 ps, skew 52.7 ps) and the scan shift
+  checks passed every chain of both levels. Sign-off was not run on these
+  layouts. The classes, fixes and what stays open are in Hold cells by
+  cause.
