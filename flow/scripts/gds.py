@@ -90,8 +90,7 @@ def main():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
     # A block's GDS carries its own copies of the kit's cells and of the vias it shares with this
-    # level. Those go in once: a copy that is drawn already is emptied before the merge, and a
-    # copy that differs from the drawn one stops the run.
+    # level. Those go in once: a copy that is drawn already is emptied before the merge.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.AddToCell
     with tempfile.TemporaryDirectory() as scratch:
@@ -102,9 +101,15 @@ def main():
                 drawn = layout.cell(cell.name)
                 if drawn is None or drawn.is_empty():
                     continue
-                if not same_drawing(drawn, cell):
-                    sys.exit(f"gds: {cell.name} in {path} differs from the cell of that name drawn already")
-                cell.clear()
+                if same_drawing(drawn, cell):
+                    cell.clear()
+                    continue
+                # Two levels can give one name to different vias. The block keeps its own,
+                # renamed after the block.
+                owner = next(incoming.each_top_cell())
+                renamed = f"{cell.name}_{incoming.cell(owner).name}"
+                print(f"gds: {cell.name} of {path} differs from this level's, kept as {renamed}")
+                cell.name = renamed
             trimmed = os.path.join(scratch, f"{number}.gds")
             incoming.write(trimmed)
             layout.read(trimmed, merge)
