@@ -62,18 +62,21 @@ power-sources: build/tsu_top/final/tsu_top.def
 # its run, both modes in each run, then the project's own checks
 SIGNOFF_JOBS ?= 8
 
+SIGNOFF_FLAGS ?=
+
 signoff-bank: bank
-	signoff run signoff/tsu_bank.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tsu_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds signoff-bank
-	signoff run signoff/tsu_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tsu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks views
 
 # The project's own checks of what sign-off does not measure, each beside its self-test
 OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
-  scan-shift-bank scan-shift-top scan-shift-selftest reset-x-bank reset-x-top reset-x-selftest ir-cells ir-cells-selftest
+  scan-shift-bank scan-shift-top scan-shift-selftest reset-x-bank reset-x-top reset-x-selftest ir-cells ir-cells-selftest \
+  pin-order pin-order-selftest gds-check-selftest results
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)

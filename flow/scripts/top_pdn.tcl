@@ -29,10 +29,13 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(BANK_CELL
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $::env(M6_M7_CUT_PITCH)
 
-# Memory pins under the M5 straps
+# Memory pins under M5 straps of their own, joined to the M6 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $::env(MEMORY_CELL) \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MEMORY_STRAP_M5_PITCH) \
+  -offset $::env(MEMORY_STRAP_M5_OFFSET)
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
