@@ -104,7 +104,48 @@ proc clock_pin_of {inst_name} {
   return $iterm
 }
 
-# Endpoints of each hold cell, from its output forward
+# Endpoints of each hold cell, from its output forward through combinational cells to the
+# data pins of registers, clock gates, memories and blocks, and to output ports
+proc timing_end {master} {
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+
+array set net_ends {}
+proc net_endpoints {net} {
+  set key [$net getName]
+  if {[info exists ::net_ends($key)]} {
+    return $::net_ends($key)
+  }
+  set ::net_ends($key) {}
+  set ends {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend ends [get_full_name [get_ports [$bterm getName]]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[timing_end $master]} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![sta::is_clock $pin]} {
+        lappend ends [get_full_name $pin]
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend ends {*}[net_endpoints [$output getNet]]
+      }
+    }
+  }
+  set ::net_ends($key) [lsort -unique $ends]
+  return $::net_ends($key)
+}
+
 set cell_endpoints {}
 set all_endpoints {}
 foreach inst $hold_cells {
@@ -114,16 +155,11 @@ foreach inst $hold_cells {
       set output $iterm
     }
   }
-  if {$output eq ""} {
+  if {$output eq "" || [$output getNet] eq "NULL"} {
     fail "hold cell [$inst getName] has no output"
   }
-  set names {}
-  foreach pin [get_fanout -from [get_pins "[$inst getName]/[[$output getMTerm] getName]"] -endpoints_only] {
-    set name [get_full_name $pin]
-    if {[string match */CLK $name] || [string match */GCLK $name]} {
-      continue
-    }
-    lappend names $name
+  set names [net_endpoints [$output getNet]]
+  foreach name $names {
     dict set all_endpoints $name 1
   }
   dict set cell_endpoints [$inst getName] $names
