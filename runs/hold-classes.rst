@@ -149,8 +149,11 @@ Input ports
   registers 5 to 31 ps ahead of the mean. It saved 308 cells at the
   clock tree stage and cost 18.6 ps of setup at the slow corner (WNS from
   +23.9 to +5.3 ps, the engine inputs being the top's tightest paths), and
-  that run's global route then overflowed, so it was taken out. This class
-  stays open at both levels.
+  that run's global route then overflowed, so it was taken out. In the
+  bank, one level up the tree puts the request lanes' clock gates 40 to 45
+  ps ahead of the mean at the slow corner, next to sign-off's port limit of
+  47.6 ps, so that was not kept either. This class stays open at both
+  levels.
 
 Other registers, gated and free
   In the bank the median capture-to-launch offset of this class is
