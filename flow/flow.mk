@@ -250,6 +250,10 @@ $(BANK_BUILD)/abstract/$(BANK_TOP).lef: $(BANK_BUILD)/abstract/inputs.sha
 	  $(PNR) -log $(@D)/$(corner).log flow/scripts/views.tcl > /dev/null \
 	  || { tail -20 $(@D)/$(corner).log; exit 1; };)
 
+# The timing views come with the abstract.
+$(addprefix $(BANK_BUILD)/abstract/$(BANK_TOP)_,slow.lib typical.lib fast.lib): $(BANK_BUILD)/abstract/$(BANK_TOP).lef
+	@test -f $@
+
 bank-abstract: $(BANK_BUILD)/abstract/$(BANK_TOP).lef
 
 bank: bank-gds bank-abstract
