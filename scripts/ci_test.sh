@@ -74,6 +74,11 @@ step "scan shift fails on broken chains" make scan-shift-selftest
 step "reset from unknown state tsu_bank" make reset-x-bank
 step "reset from unknown state tsu_top" make reset-x-top
 step "reset check fails on bad inputs" make reset-x-selftest
+step "static drop check fails on bad inputs" make ir-cells-selftest
+step "pin order of the engine edges" make pin-order
+step "pin order check fails on a bad order" make pin-order-selftest
+step "GDS merge check fails on a bad merge" make gds-check-selftest
+step "latency and hot lock on the RTL and final netlists" make results
 
 echo
 for name in "${failures[@]}"; do
