@@ -314,12 +314,9 @@ input registers and queues sit along that edge, and the lock pipeline in
 the middle. The six memories are in the outer half with their pins facing
 the pipeline, and the channels beside them are wide enough for pin access.
 
-Banks route on M1 to M6 and bring their power pins out on M6. The top
-routes to M7, and its M7 straps cross the banks' M6 straps. The static drop
-of 2.5% is split into 1.0% inside a bank and 1.5% at the top, since the two
-add. The top's feed points are on M7 at the chip grid's pitch of 40 um,
-VDD and VSS offset by half a pitch, rather than on every strap, and each
-bank's power reaches the top's drop check from the bank's own sign-off run.
+Banks route on M1 to M6 and bring their power pins out on M6, as straps
+across the whole bank. The top routes to M7, and its M7 straps cross the
+banks' M6 straps. The grid and its drop are derived under Power grid below.
 
 Sizes and margins
 -----------------
@@ -454,6 +451,44 @@ register tree. At the fast corner the figures are 311 ps and 44 ps. These
 are arrivals midway between early and late, as the tree builds them. With
 the 5% derates applied the other way round to the earliest and the latest
 pin, and no common path removed, the spread is 145 ps at the slow corner.
+
+Power grid
+~~~~~~~~~~
+
+The static drop of 2.5% is split into 1.0% inside a bank and 1.5% at the
+top, since the two add. The bank's grid is M1 and M2 rails, M5 straps of
+0.12 um and M6 straps of 0.288 um, both at 5.4 um, and the M6 straps are
+its supply pins. The top has the same rails, M5 straps of 0.216 um and M6
+straps of 0.288 um at 5.4 um in the spine and bands, and M7 straps of 2 um
+for each net at 10.8 um over the whole die. The register files' M4 pins get
+M5 straps of their own at 2.16 um, joined to the M6 straps.
+
+The chip feeds the top from its own grid above M7, whose straps of each net
+run east to west every 40 um. We take a feed point wherever one of them
+crosses a top M7 strap of its net. The rows of the two nets alternate every
+20 um and lie symmetrically about the die's middle, so each band has a row
+of one net inside it and one of the other just outside.
+
+The drop is judged at the typical corner's 0.7 V, so the top's 1.5% is
+10.5 mV. On the workload the top draws about 614 mW, or 880 mA a rail. The
+banks take 540 mW of it, 67.5 mW each from the bank's own run. Every
+register file counts with its own Liberty power plus the specification's
+5 mW, about 11 mW each, so the figure is on the safe side. Over a bank one
+M7 strap of a net carries about 96 mA / 9 = 10.7 mA over the bank's 88.8 um,
+or 0.12 mA/um, between rows 40 um apart. With 0.2 ohm/um for a 2 um strap
+the worst drop midway is 0.12 mA/um x (40 um)^2 x 0.2 ohm/um / 8 = 4.8 mV.
+That leaves about 5 mV for the M6, M5 and rail paths down to the cells,
+which the spine's cells need. Wider M7 straps would take more than half of
+M7 in the spine, where the signals use about 43% of it.
+
+The sign-off drop check takes a hardened block's or a memory's current in
+at one node tied to its pins at their centre, so a bank's whole current
+runs along its own M6 pin straps from the bank's centre line to the nearest
+M7 strap. That reads about 30 mV at the bank's node, nearly all of it in the
+bank's own pins, where the bank's real current is spread over its whole
+grid. We therefore judge the top's standard cells at their own supply pins
+by a check of our own, on the sign-off run's voltage files
+(``make ir-cells``), and list the banks' nodes as open.
 
 Credits
 ~~~~~~~
