@@ -678,7 +678,10 @@ the top. A figure is printed as a line ``FIGURE name value``.
                      the window and onto filled entries, ``tm_ready`` held
                      low, the dispatcher's window rule.
    ``backpressure``  One engine's grant credits withheld for a long
-                     interval.
+                     interval, then every bank in turn under the lock
+                     traffic of all 512 threads, so that each engine's
+                     queue in it stays full while its head passes every
+                     entry.
    ``nested``        Aliasing keys, and random nested locks in increasing
                      (bank, lock index) order under a watchdog.
    ``answers``       Configuration from every engine at once, hold errors
@@ -697,6 +700,12 @@ the top. A figure is printed as a line ``FIGURE name value``.
    ``workload``                 ``lock_ops_per_kcycle``, ``releases_per_kcycle``
    ``latency``                  ``latency_min_cycles``, ``latency_max_cycles``
    ===========================  ================================================
+
+No run can make a parity error, because every word that a bank writes
+carries even parity and a NEXT entry's parity is checked only after its
+enqueue has written it. A bench cannot corrupt a memory from the ports, so
+``err_parity`` and error status bit 2 are never driven, and the mutants
+that remove them survive (see the record Mutant survivors at both levels).
 
 The hot-lock figure counts the operations started on the hot lock per 1,000
 cycles, over the cycles in which requests for it wait in the bank. The

@@ -127,6 +127,15 @@ without fill, memories and banks included where placed.
      - 0 at adjustment 0.05
      - 0
      - 85,281 (73.9%)
+   * - mutant-survivors
+     - both
+     - RTL mutant and bench checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -264,3 +273,15 @@ bank-hold-classes, top-hold-classes
   checks passed every chain of both levels. Sign-off was not run on these
   layouts. The classes, fixes and what stays open are in Hold cells by
   cause.
+
+mutant-survivors
+  Of the five mutants that survived the last whole sign-off runs, only one
+  changed what the ports show. Entry 6 of engine 7's queue in bank 6,
+  clocked without a push, overwrites the head of a full queue with the
+  newest request. The top bench's backpressure run now fills every bank's
+  queues from all engines at once and fails on it. The mutant checks with
+  the benches of commit 944e1b3 gave 30 of 30 and 19 of 20 at the bank (as before) and 28
+  of 30 and 19 of 20 at the top (from 18), and every run of both benches
+  passed. The other four stay open, since they change nothing at the ports
+  from any state reached after a reset. The reasoning, the probes and the
+  lines are in Mutant survivors at both levels.

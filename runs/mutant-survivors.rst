@@ -1,0 +1,156 @@
+Mutant survivors at both levels
+===============================
+
+The last whole sign-off runs left one surviving mutant at the bank and four
+at the top. We ran the mutant check again on its own at both levels
+(``--only mutants``, two threads) on the working tree of commit 93a3ce0,
+whose top bench held uncommitted changes to the workload run, and it drew
+the same five. For each we worked out from the interface specification
+what it changes at the ports. Only one of them, a queue entry written without a push, changes what the
+engines see, and the top bench's backpressure run now fails on it. The
+other four change nothing at the ports from any state that the TSU reaches
+after a reset, so they stay survivors and are listed below as weaknesses.
+No RTL was changed.
+
+.. table:: Survivors
+
+   =====  ======  =====================================================  =====================
+   Level  Mutant  Change                                                 Outcome
+   =====  ======  =====================================================  =====================
+   bank   104     ``^next_of_head[9:0]`` stuck at 0 in the parity check  open, needs a memory
+                  of the NEXT entry read for a handoff                   fault to show
+   top    6       ``status_set[2]`` stuck at 0 in ``tsu_cfg``, so bank   open, needs a memory
+                  parity errors never reach error status bit 2           fault to show
+   top    7       the reset of ``count`` lost in bank 5's south grant    open, shows only from
+                  FIFO                                                   a power-up state
+   top    91      entry 6 of engine 7's queue in bank 6 clocked          caught by
+                  whenever the write pointer stands at it                ``backpressure``
+   top    99      lock memory 1 of bank 3 read whenever P0 holds a lock  open, changes no
+                  of that memory, valid or not                           output
+   =====  ======  =====================================================  =====================
+
+Queue entry written without a push
+----------------------------------
+
+The clock gate of entry 6 opens whenever the write pointer stands at 6.
+While the entry is free, this only copies the lane register into it, which
+is what the next push writes anyway. Once the queue holds D requests, both pointers
+stand at the same entry, which is the head. The head is then overwritten
+with the newest request, so the bank issues the newest request twice and the
+oldest never. An engine may fill a queue exactly this far, since its D
+lock-class credits pay for D entries. No run kept engine 7's queue in bank 6
+full with its head at entry 6. Only the hot-lock run keeps queues full, and
+only in the bank of its one key.
+
+The backpressure run now ends with every bank in turn under the lock traffic
+of all 512 threads, on 64 locks of that bank. The bank issues one request a
+cycle out of sixteen queues, so each engine's queue refills behind its
+credits and stays full while its head passes all ten entries. The run fails
+if an engine had its lock credits out for fewer than 100 cycles at any bank.
+At seed 1 it prints::
+
+  backpressure: bank 6 took every engine's requests in 1028 cycles, each engine had all its lock credits out for at least 490
+
+On a scratch copy of the RTL with the mutant in bank 6 alone, the run
+failed at seeds 1 to 6 and from an all-ones start, and the RTL as committed
+passed at all of them. At seed 1 the first lines are::
+
+  ERROR cycle 16496: context 320 granted lock 6/432 ahead of context 240, issued 454 cycles earlier
+  ERROR cycle 16496: release by context 320 behind its own unanswered acquire is not checkable
+
+Context 240 is thread 16 of engine 7, whose acquire was the head that the
+newest request overwrote. The mutant check's own run of the mutant failed
+with the same lines. The run grew from about 9,000 to 18,000 cycles, and
+from 2.2 s to 5.2 s in the mutant check's build, against its 40 s. It also
+passed four-state in the simulator.
+
+Parity errors
+-------------
+
+Mutants 104 and 6 only keep a parity error from being reported, at the
+bank's ``err_parity`` pin and in error status bit 2. Every word that the
+bank writes carries even parity, the lock table is cleared to zeros after
+reset, and the parity of a NEXT entry is checked only for a head with a
+waiter behind it, whose enqueue wrote that entry. So no sequence of inputs,
+legal or not, makes a parity error in a memory that returns what was
+written. A bench may not reach inside the design, so it cannot corrupt a
+memory either. The check's proof cuts the memories out and takes their data
+as free inputs, which is why it could not show these two to be equivalent.
+
+Probes confirmed the reasoning. A scratch copy of the RTL that inverts the
+parity bit of every NEXT entry written pulsed ``err_parity`` at the first
+handoff from two waiters. The bank bench then failed
+(``err_parity with no parity fault``) in the ``release_behind_release`` and
+``random`` runs, and with mutant 104 added both runs passed. At the top the
+same fault set error status bit 2, and the ``nested`` run failed on it::
+
+  ERROR cycle 20910: engine 0 thread 0: configuration answer kind 3 tag 0004, expected tag 0000
+
+With mutant 6 added it passed. The ``errors`` run met no handoff from two
+waiters and passed either way.
+
+This is a weakness of both benches. No run drives ``err_parity`` or error
+status bit 2, and none can from the ports.
+
+Lost reset of a grant FIFO count
+--------------------------------
+
+Mutant 7 leaves the fill count of bank 5's south grant FIFO out of reset.
+In every state that the bank reaches the count is at most four, because the
+arbiter issues only while the count and the operations in flight stay below
+the depth of four. The FIFO's credits are reset at the first reset edge,
+and no grant enters after it, so the FIFO drops one entry a cycle and is
+empty by the fifth reset edge. The interface asks for at least five cycles
+of reset, and the top's reset pipeline gives every bank exactly as many. So
+the count is zero when reset ends, as it would be with its own reset, and
+nothing changes at the ports. Only a power-up state with a count above the
+depth and no credits, which operation never reaches, can keep entries past
+a reset of five cycles. The reset run from random power-up states
+(``+verilator+rand+reset+2`` at ``+verilator+seed+1`` to ``+40``) passed
+with the mutant at every seed. A probe that cut the third mid-traffic
+reset of that run to four cycles, one short of the limit, could not test
+the margin, because bank 5's south FIFO held no stored grant at that reset
+(count 0 with no credits, its grants waiting in the merge), and the run
+passed with and without the mutant.
+
+This is a weakness that the bench cannot close. It cannot choose the
+power-up state, and the random starts that would show the mutant are rare.
+
+Read enable of a lock memory
+----------------------------
+
+Mutant 99 reads lock memory 1 of bank 3 in every cycle in which P0 holds a
+lock of that memory, also when P0 is empty or its operation is invalid.
+P0's lock register is clock gated, so it keeps the last issue's lock. Such
+a read changes the memory's output only after the operation that read it
+has left P1, and an invalid operation in P1 uses no field of its word, so
+no output changes. The check can set aside a read of a macro that no
+output uses, but it did not set this one aside.
+
+Figures
+-------
+
+.. table:: Mutant check, 30 drawn over all modules and 20 in control logic
+
+   =====  ===========================================  ===========  ===========  =====================
+   Level  Run                                          All          Control      Survivors
+   =====  ===========================================  ===========  ===========  =====================
+   bank   whole sign-off (bank-hold-cells)             30 of 30     19 of 20     104
+   bank   ``--only mutants`` before                    30 of 30     19 of 20     104
+   bank   ``--only mutants`` after                     30 of 30     19 of 20     104
+   top    whole sign-off (top-signoff)                 28 of 30     18 of 20     6, 7, 91, 99
+   top    ``--only mutants`` before                    28 of 30     18 of 20     6, 7, 91, 99
+   top    ``--only mutants`` after                     28 of 30     19 of 20     6, 7, 99
+   =====  ===========================================  ===========  ===========  =====================
+
+Both benches then passed every run at both levels (``--only bench``, 13 of
+13 items at the top and 14 of 14 at the bank). The longest top run is still
+the workload, at 8.5 s.
+
+Not run
+-------
+
+The gate-level runs, the coverage check and the whole sign-off of either
+level were not run with the changed bench, so the longer backpressure run
+has not been timed on the netlists. Of the project's four-state runs only
+the changed backpressure run was made.
