@@ -40,6 +40,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+# A hold buffer can land ahead of a net that fans out to several memories, and the slew
+# behind it then breaks the limit, so the slews and loads are repaired once more.
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
