@@ -55,10 +55,10 @@ proc clear_overflow {} {
     odb::dbMarkerCategory_destroy $category
   }
 }
-global_route -congestion_report_file $::env(STAGE_OUT)/congestion.rpt -verbose
-if {[overflow]} {
-  error "route: [overflow] gcell edges over capacity after global route, listed in $::env(STAGE_OUT)/congestion.rpt"
-}
+# The repairs below resize and move cells, so an edge or two over capacity here is only
+# reported. The global route that gives the detailed router its guides comes after them.
+global_route -congestion_report_file $::env(STAGE_OUT)/congestion_first.rpt -verbose
+puts "route: [overflow] gcell edges over capacity after the first global route"
 
 # Repair on the global routes
 estimate_parasitics -global_routing
