@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
 }
 
 # Global route. An overflow left on the adjusted capacity stands as a marker of the global router,
-# and the stage stops on any, now and after the repairs. A route that leaves none keeps the markers
-# of the one before, so they are cleared ahead of each.
+# and the stage stops on any left after the repairs. A route that leaves none keeps the markers
+# of the one before, so they are cleared ahead of the last.
 proc overflow {} {
   set category [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$category eq "NULL"} {
