@@ -72,9 +72,12 @@ check_placement -verbose
 
 # The incremental routes of the repairs can leave an edge or two over capacity where a fresh
 # global route leaves none, so the guides for the detailed route come from a fresh one.
+# A few edges one track over the adjusted capacity, where the real tracks are free, are left
+# to the detailed router, whose violations stop the stage below.
 clear_overflow
 global_route -congestion_report_file $::env(STAGE_OUT)/congestion.rpt
-if {[overflow]} {
+puts "route: [overflow] gcell edges over capacity after repair"
+if {[overflow] > $::env(ROUTE_OVERFLOW_MAX)} {
   error "route: [overflow] gcell edges over capacity after repair, listed in $::env(STAGE_OUT)/congestion.rpt"
 }
 
@@ -89,7 +92,7 @@ detailed_route -output_drc $::env(STAGE_OUT)/drc.rpt \
 set markers [[$block findMarkerCategory DRC] getMarkerCount]
 puts "route: $markers router violations"
 set summary [open $::env(STAGE_OUT)/summary.txt a]
-puts $summary "overflow 0"
+puts $summary "overflow [overflow]"
 puts $summary "router_violations $markers"
 close $summary
 if {$markers} {
