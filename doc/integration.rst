@@ -57,16 +57,19 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on the top's M7 straps, 25 of each net,
-0.544 um wide at a pitch of 10.8 um, the two nets 5.4 um apart, each
-running the full height of the core. The chip's grid joins them from M8.
+2 um wide at a pitch of 10.8 um, the two nets 5.4 um apart, each running
+the full height of the core. The chip's grid joins them from above M7.
 The banks take their supply from these straps through their own M6 pins,
 so the chip never connects to a bank directly.
 
 The static drop of 2.5% is split between the levels, since the two add: at
 most 1.0% inside a bank and 1.5% at the top (Arugula-TSU specification,
-section Floorplan). The top's drop is judged with feed points on M7 at the
-chip grid's pitch of 40 um, VDD and VSS offset by half a pitch, 77 points
-for VDD and 66 for VSS.
+section Power grid). The top's drop is judged with a feed point wherever a
+row of the chip grid crosses an M7 strap of its net. The rows of each net
+are 40 um apart, the two nets alternate every 20 um, and the rows lie
+symmetrically about the die's middle, which gives 275 points for each net
+(``signoff/tsu_top.sources.toml``, written by ``make power-sources``). A chip
+grid with coarser rows, or rows that miss a band, gives a larger drop.
 
 .. table:: Static drop
 

@@ -136,6 +136,24 @@ without fill, memories and banks included where placed.
      - not run
      - not run
      - not run
+   * - top-ir-grid
+     - tsu_top
+     - static drop by hand on the routed top, regridded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - top-route-density
+     - tsu_top
+     - GDS, after four trials that stopped at routing
+     - +25.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 84,555 (73.3%)
 
 Records
 -------
@@ -285,3 +303,31 @@ mutant-survivors
   passed. The other four stay open, since they change nothing at the ports
   from any state reached after a reset. The reasoning, the probes and the
   lines are in Mutant survivors at both levels.
+
+top-ir-grid
+  The top's drop of 15.4% and 16.6% was read in the solver's own files and
+  tried again by hand on the routed top with other grids and feed points.
+  Feed points on every M7 strap took it to 6.7%, and 2 um M7 straps with
+  wider M5 and memory straps to 4.6%, with the standard cells at 9.9 mV on
+  VDD and 11.4 mV on VSS against 10.5 mV. What remains at the banks' nodes
+  is the solver's lumping of each bank's current at its centre, 30 of its
+  32.5 mV in the bank's own M6 pins. The grid went into the flow, and the
+  banks' nodes stay open as a tool row. The record is Top static drop and
+  the power grid.
+
+top-route-density
+  With the 2 um M7 straps and the new clock tree, the top's detailed route
+  left 422 violations in the spine's middle (x 120 to 140 um, y 160 to 200
+  um, mostly end-of-line keep-outs and shorts on M2 to M5), with 4.4% of
+  the die above what detailed routing can fill. Trials in worktrees of that
+  commit, each from the stage it changed: M5 straps back at 0.12 um left
+  563 (layer adjustment 0.05) and 562 (0.1); 0.3 on M2 and 0.15 on M3 left
+  562; M7 straps of 1.4 um left 465; a placement density of 0.45 in place of
+  0.55 routed with none, slow setup +25.3 ps and fast hold +4.2 ps after
+  the ECO stage, 89,615 cells. The density went into the flow. The bank's
+  slew repair then moved its views, and the top's first global route left
+  one edge one track over, next to a reorder memory's east edge, then again
+  after repair. The first global route now only reports its overflow, and
+  up to four edges after repair go to the detailed router, which left no
+  violations.
+
