@@ -56,9 +56,9 @@ must arrive at its pin on the pin's own layer and track. Pins on M5 are
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on the top's M7 straps, 25 of each net,
-2 um wide at a pitch of 10.8 um, the two nets 5.4 um apart, each running
-the full height of the core. The chip's grid joins them from above M7.
+``VDD`` and ``VSS`` are pins on the top's M7 straps, about 100 of each
+net, 0.544 um wide at a pitch of 2.7 um, the two nets 1.35 um apart, each
+running the full height of the core. The chip's grid joins them from above M7.
 The banks take their supply from these straps through their own M6 pins,
 so the chip never connects to a bank directly.
 
@@ -67,7 +67,8 @@ most 1.0% inside a bank and 1.5% at the top (Arugula-TSU specification,
 section Power grid). The top's drop is judged with a feed point wherever a
 row of the chip grid crosses an M7 strap of its net. The rows of each net
 are 40 um apart, the two nets alternate every 20 um, and the rows lie
-symmetrically about the die's middle, which gives 275 points for each net
+symmetrically about the die's middle, which gives 1,089 points for VDD and
+1,100 for VSS
 (``signoff/tsu_top.sources.toml``, written by ``make power-sources``). A chip
 grid with coarser rows, or rows that miss a band, gives a larger drop.
 

@@ -459,8 +459,10 @@ The static drop of 2.5% is split into 1.0% inside a bank and 1.5% at the
 top, since the two add. The bank's grid is M1 and M2 rails, M5 straps of
 0.12 um and M6 straps of 0.288 um, both at 5.4 um, and the M6 straps are
 its supply pins. The top has the same rails, M5 straps of 0.216 um and M6
-straps of 0.288 um at 5.4 um in the spine and bands, and M7 straps of 2 um
-for each net at 10.8 um over the whole die. The register files' M4 pins get
+straps of 0.288 um at 5.4 um in the spine and bands, and M7 straps of
+0.544 um for each net at 2.7 um over the whole die. The kit's rules allow
+M7 no wider than 0.64 um, so the top's M7 is many narrow straps rather than
+a few wide ones. The register files' M4 pins get
 M5 straps of their own at 2.16 um, joined to the M6 straps.
 
 The chip feeds the top from its own grid above M7, whose straps of each net
@@ -474,12 +476,13 @@ The drop is judged at the typical corner's 0.7 V, so the top's 1.5% is
 banks take 540 mW of it, 67.5 mW each from the bank's own run. Every
 register file counts with its own Liberty power plus the specification's
 5 mW, about 11 mW each, so the figure is on the safe side. Over a bank one
-M7 strap of a net carries about 96 mA / 9 = 10.7 mA over the bank's 88.8 um,
-or 0.12 mA/um, between rows 40 um apart. With 0.2 ohm/um for a 2 um strap
-the worst drop midway is 0.12 mA/um x (40 um)^2 x 0.2 ohm/um / 8 = 4.8 mV.
+M7 strap of a net carries about 96 mA / 36 = 2.7 mA over the bank's 88.8 um,
+or 0.030 mA/um, between rows 40 um apart. With 0.74 ohm/um for a 0.544 um
+strap the worst drop midway is 0.030 mA/um x (40 um)^2 x 0.74 ohm/um / 8 =
+4.4 mV.
 That leaves about 5 mV for the M6, M5 and rail paths down to the cells,
-which the spine's cells need. Wider M7 straps would take more than half of
-M7 in the spine, where the signals use about 43% of it.
+which the spine's cells need. More M7 would take more than half of the
+layer in the spine, where the signals use about 43% of it.
 
 The sign-off drop check takes a hardened block's or a memory's current in
 at one node tied to its pins at their centre, so a bank's whole current

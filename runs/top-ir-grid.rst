@@ -165,13 +165,29 @@ already use 43% of it.
 What went into the flow
 -----------------------
 
-M7 straps of 2.0 um at 10.8 um, M5 straps of 0.216 um, M5 straps of the
+M7 straps of 2.0 um at 10.8 um (later 0.544 um at 2.7 um, below), M5 straps of 0.216 um, M5 straps of the
 memories' own at 2.16 um joined to M6, and feed points wherever the chip
 grid's rows cross an M7 strap, the rows 20 um apart with the nets
 alternating and placed symmetrically about the die's middle. The routed top
 with this grid had 0 router violations once the global router's layer
 adjustment went from 0.1 to 0.05 (at 0.1 one gcell edge at the north
 band's east corner stayed one track over).
+
+The whole sign-off run of commit 9d8724b then failed drc on that grid::
+
+   FAIL  drc  rule/M7.W.2: 48 of 'Max. horizontal width of M7 : 640nm'
+              at (127.98, 215.87) in tsu_top, (133.38, 215.87) ...
+
+One marker stands on each 2 um strap: the kit's deck allows M7 no wider
+than 0.64 um. The same run read 4.50% on VDD and 4.17% on VSS at the banks'
+nodes, and ``make ir-cells`` passed at 7.2 mV (VDD) and 7.0 mV (VSS) on the
+standard cells. The straps became 0.544 um at 2.7 um, about the same share
+of the layer (20% for each net, against 18.5%). Straps of 0.544 um at 3.6 um
+left no free M7 track for the last north-edge pins, and stopped at pin
+placement. At 2.7 um the top routed with no violations, and a copy of the
+solver's run on its routed DEF, with each bank at 67.5 mW and the cells'
+power left out, read 18.3 mV at the worst bank node on VDD (2.61%) and
+30.7 mV (4.39%) on VSS.
 
 The lumped bank node stays open in ``signoff/pending`` as a tool row. The
 project's own check ``make ir-cells`` reads the sign-off run's voltage
