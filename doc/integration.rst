@@ -77,8 +77,8 @@ grid with coarser rows, or rows that miss a band, gives a larger drop.
    =====  =====  =============================================
    Level  Limit  Last figure
    =====  =====  =============================================
-   bank   1.0%   0.47%, whole sign-off run of the bank
-   top    1.5%   15.4% on VDD and 16.6% on VSS, open items list
+   bank   1.0%   0.47%, release run of the bank
+   top    1.5%   cells 0.77%; banks' nodes 2.83% (open, see below)
    =====  =====  =============================================
 
 Clock
@@ -101,23 +101,24 @@ these arrivals, midway between early and late:
    ======  ==============  ======  ==========================
    Corner  Insertion, ps   Skew    Top's timing view, ps
    ======  ==============  ======  ==========================
-   slow    419.9 to 514.0  94.1    407.8 to 515.2
-   fast    256.3 to 304.1  47.8    249.8 to 305.0
+   slow    417.5 to 479.6  62.1    407.8 to 515.2
+   fast    254.3 to 293.5  39.2    249.8 to 305.0
    ======  ==============  ======  ==========================
 
-The last column is the clock tree path that the top's own Liberty view
-carries (rise, at the smallest input slew). With the 5% derates applied
-the other way round to the earliest and the latest pin, the slow-corner
-spread is 154.7 ps.
+The first two columns are those of ``make flat-timing`` on the release
+build. The last column, the clock tree path that the top's own Liberty
+view carries (rise, at the smallest input slew), was read on an earlier
+build. With the 5% derates applied the other way round to the earliest and
+the latest pin, the slow-corner spread is 117.0 ps.
 
 The insertion at each engine's port registers, least, greatest and mean
 at both corners, and the step between neighbouring engines are tabled in
 Clock insertion at the engine ports. At the slow corner the registers at
-the engines' pins have means between 427.3 and 447.2 ps, the largest step
-between neighbours is 19.4 ps (engines 9 and 10) and the largest spread
-over a neighbouring pair is 35.0 ps (engines 4 and 5). These arrivals
-matter to the engines because the port budgets count from the mean arrival
-over the top's own registers (442.5 ps slow, 269.5 ps fast).
+the engines' pins have means between 439.6 and 461.6 ps, the largest step
+between neighbours is 14.4 ps and the largest spread over a neighbouring
+pair is 29.9 ps. These arrivals matter to the engines because the port
+budgets count from the mean arrival over the top's own registers (447.8 ps
+slow, 272.8 ps fast).
 
 Reset
 -----
@@ -287,14 +288,10 @@ The GDS check (``make gds-check``) opens each level's GDS and compares
 every kit cell with the kit's own layout, the bank cell and the cells under
 it with the bank's own GDS, and counts the placements of the banks (8) and
 of the register files (6 a bank, 52 in the top). The register files have no
-layout in the kit and stay empty cells, which is checked as well. The
-bank's GDS passes all four checks. The top's GDS passes five of seven and
-fails two: 121 of its 176 kit cells hold twice the kit's shapes, exactly
-the cells that the bank uses, and 9 via cells that both levels define are
-doubled the same way. The merge reads the bank's GDS, which carries its own
-copies of these cells, into cells that the kit's GDS has already drawn. A
-merge that leaves out the bank's copies of cells already drawn passed all
-seven checks on the same DEF, in a trial outside the flow. The check fails
+layout in the kit and stay empty cells, which is checked as well. The bank's GDS passes all four checks and the top's all seven in the
+release build. A block's copies of cells that the top has drawn already go
+in once, and a via of the bank that shares its name with a different via
+of the top keeps its own drawing under a new name. The check fails
 on a small top with one kit cell drawn twice and a register file drawn
 (``make gds-check-selftest``).
 
@@ -315,15 +312,11 @@ them like every other arc of the model.
 Open items
 ----------
 
-The sign-off open items list (``signoff/pending``) holds the items that
-are open at present, with their figures. At the time of these notes it
-names the top's static drop (15.4% on VDD and 16.6% on VSS against 1.5%),
-the missing recorded whole sign-off run of the top, and the routed bank's
-utilization of 67.3% against the planned 62%. To these the views add:
-
-* The top's GDS fails the merge check (above), so ``make views`` ends in a
-  failure until the merge is mended and the top's GDS is written again.
-* The views are checked only as far as written here. No check compares
-  the top's Liberty views with flat timing, or its LEF with its GDS.
-* The layouts are being rebuilt, so every view and figure here must be
-  built again from the new databases.
+The sign-off open items list (``signoff/pending``) holds what is open, with
+its figures. For release 1.0 (``doc/release.rst``) it names two items. The
+top's static drop reads 2.62% on VDD and 2.83% on VSS at the banks' own
+nodes, where the drop check brings each bank's whole current in at the
+bank's centre line, while the top's standard cells read at most 0.77% and
+the register files 9.7 mV (1.39%). The routed bank stands at 65.4%
+utilization against the planned 62%. To these the views add that no check
+compares the top's Liberty views with flat timing, or its LEF with its GDS.
