@@ -154,6 +154,24 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 84,555 (73.3%)
+   * - release-bank
+     - tsu_bank
+     - whole sign-off, SIGNOFF PASS, and --release
+     - +117.7 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 5,360 (65.4%)
+   * - release-top
+     - tsu_top
+     - whole sign-off, whole sign-off, no verdict (audits unfinished)
+     - +99.3 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 84,563 (73.3%)
 
 Records
 -------
@@ -330,4 +348,18 @@ top-route-density
   after repair. The first global route now only reports its overflow, and
   up to four edges after repair go to the detailed router, which left no
   violations.
+
+release-bank, release-top
+  ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+  bbaccd2, with an empty build folder. The bank gave SIGNOFF PASS (28
+  checks) and again under ``--release`` (29). The top's first whole run of
+  the evening, on 2 um M7 straps, failed drc on the kit's 0.64 um width
+  limit for M7 (48 markers), which the narrow straps cleared; its other
+  checks then passed but the drop. On bbaccd2 the top read setup +99.3 ps
+  and hold +9.1 ps, drop 2.62% and 2.83% at the banks' nodes (open, tool
+  row), 5.3 and 5.4 mV at the standard cells (``make ir-cells``), mutants 28
+  of 30 and 19 of 20, and no verdict, since the two single-core timing audits had not finished after 70 minutes when the run was written up. The own checks and the views passed
+  on the same build: flat timing setup +97.6 ps, hold +8.2 ps, insertion
+  479.6 ps, skew 62.1 ps; SLVT 1.0% and 11.2%; every scan chain shifted.
+  The lines are in ``runs/excerpts/``.
 
