@@ -101,15 +101,17 @@ these arrivals, midway between early and late:
    ======  ==============  ======  ==========================
    Corner  Insertion, ps   Skew    Top's timing view, ps
    ======  ==============  ======  ==========================
-   slow    417.5 to 479.6  62.1    407.8 to 515.2
-   fast    254.3 to 293.5  39.2    249.8 to 305.0
+   slow    417.5 to 479.6  62.1    407.6 to 477.9
+   fast    254.3 to 293.5  39.2    249.1 to 295.3
    ======  ==============  ======  ==========================
 
 The first two columns are those of ``make flat-timing`` on the release
-build. The last column, the clock tree path that the top's own Liberty
-view carries (rise, at the smallest input slew), was read on an earlier
-build. With the 5% derates applied the other way round to the earliest and
-the latest pin, the slow-corner spread is 117.0 ps.
+build. The last column is the clock tree path that the top's own Liberty
+views of the same build carry (``make views``; the rise arcs of
+``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
+slew). With the 5% derates applied the other way round to the earliest and
+the latest flat arrival (479.6 x 1.05 - 417.5 x 0.95), the slow-corner
+spread is 107.0 ps, within the 120 ps.
 
 The insertion at each engine's port registers, least, greatest and mean
 at both corners, and the step between neighbouring engines are tabled in

@@ -1,12 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of Arugula-TSU is commit bbaccd2. Its sign-off run was made by
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty
-build folder: the bank's flow to GDS and its whole sign-off, the top's flow
-to GDS and its whole sign-off, then the project's own checks and the views.
-The figures of both runs are in ``runs/signoff.csv`` and the runs' lines in
-``runs/excerpts/``. Later commits change only documents.
+Release 1.0 of Arugula-TSU rests on commit 36a3453. Its sign-off run was
+made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with
+an empty build folder: the bank's flow to GDS and its whole sign-off, the
+top's flow to GDS and its whole sign-off, then the project's own checks and
+the views. The figures of both runs are in ``runs/signoff.csv`` and the
+runs' lines in ``runs/excerpts/``. Later commits change only documents and
+records. The layouts of this run are the same, file for file, as those of
+commit bbaccd2 (the final DEF of the top has the same checksum), whose
+sources, flow and configuration 36a3453 keeps.
 
 What is signed off
 ------------------
@@ -18,7 +21,13 @@ checks). Setup slack is +117.7 ps at the slow corner, hold slack
 +10.7 ps at the fast corner, and the static drop 0.47% against its
 1.0%.
 
-The top, ``tsu_top``, is not signed off. Its whole run gives no verdict within this release: 22 of its checks passed (slack, drc, lvs, placement, gatesim, power, mutants and coverage among them) and ir is open, while the two single-core timing audits behind clocks, constrained, sdc and exceptions were still running after 70 minutes.
+The top, ``tsu_top``, is not signed off. Its whole run gives SIGNOFF OPEN:
+28 checks passed (slack, drc, lvs, routing, placement, gatesim, power,
+mutants, coverage and the timing audits behind clocks, constrained, sdc and
+exceptions among them), and ir is open on its pending row. Setup slack is
++99.3 ps at the slow corner and hold slack +9.1 ps at the fast corner; the
+workload draws 619.8 mW. The run took 164 minutes with ``-j 8``, 135 of
+them in the two single-core timing audits, which ran side by side.
 No ``--release`` run was made at the top, since an item is open there.
 
 The project's own checks (flat timing over both levels in both modes and corners, floorplan and scan, SLVT share, scan shift through every chain, reset from an unknown state, the standard cells' static drop, the pin order, the GDS merge, and the latency and hot-lock runs on the RTL and the final netlists) all pass on the same build, each beside a self-test that fails on a bad input.

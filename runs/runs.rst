@@ -165,7 +165,25 @@ without fill, memories and banks included where placed.
      - 5,360 (65.4%)
    * - release-top
      - tsu_top
-     - whole sign-off, whole sign-off, no verdict (audits unfinished)
+     - whole sign-off, no verdict (audits unfinished)
+     - +99.3 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 84,563 (73.3%)
+   * - release-1.0-bank
+     - tsu_bank
+     - whole sign-off, SIGNOFF PASS, and --release
+     - +117.7 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0
+     - 5,360 (65.4%)
+   * - release-1.0-top
+     - tsu_top
+     - whole sign-off, SIGNOFF OPEN (ir)
      - +99.3 (sign-off)
      - 0
      - +9.1 (sign-off)
@@ -362,4 +380,22 @@ release-bank, release-top
   on the same build: flat timing setup +97.6 ps, hold +8.2 ps, insertion
   479.6 ps, skew 62.1 ps; SLVT 1.0% and 11.2%; every scan chain shifted.
   The lines are in ``runs/excerpts/``.
+
+release-1.0-bank, release-1.0-top
+  ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+  36a3453, with an empty build folder, started first in the session so that
+  the top's audits could finish. 36a3453 has the sources, flow and
+  configuration of bbaccd2, and the layouts came out the same (the top's
+  final DEF has the same checksum; 17,082 and 89,113 cells). The bank gave
+  SIGNOFF PASS (28 checks), and SIGNOFF PASS (29) under ``--release`` with
+  its own ``--out``. The top gave SIGNOFF OPEN, 28 checks passed, ir open
+  on its tool row at the same 2.62% and 2.83% (18.3 and 19.8 mV at u_bank_4
+  and u_bank_1). Its run took 164 minutes at ``-j 8``; the two single-core
+  timing audits (func and shift at the slow corner, 2,134 ports each) took
+  135 of them side by side, and passed clocks, constrained, sdc and
+  exceptions at 9,510 s. The top's row in ``runs/signoff.csv`` comes from
+  this run, beside the bank's: setup +99.3 ps, hold +9.1 ps, 619.8 mW,
+  7,660.8 lock operations and 1,000 releases per 1,000 cycles. The own
+  checks and the views passed on the same build with the figures of
+  release-top above.
 
