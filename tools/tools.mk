@@ -21,3 +21,14 @@ PNR_TREE_HOOKS = TREE_HOOK=tools/hooks/tree.tcl
 # they end worse.
 PNR_ECO_HOOK_FILES = tools/hooks/eco.tcl
 PNR_ECO_HOOKS = ECO_HOOK=tools/hooks/eco.tcl
+
+# Tools installed on the machine, ours and the open ones that the flow and sign-off call
+MACHINE_TOOLS = $(firstword $(SYNTH)) $(firstword $(PNR)) $(SIM) $(EQUIV) signoff verilator openroad klayout
+
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(MACHINE_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	exit $$missing
