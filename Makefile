@@ -45,11 +45,11 @@ sim-top:
 picture: build/tsu_top/final/tsu_top.def build/tsu_bank/final/tsu_bank.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_LEFS)" \
-	  PICTURE_DEF=build/tsu_top/final/tsu_top.def PICTURE_RESOLUTION=0.8 PICTURE_OUT=$(CURDIR)/doc/images/tsu_top.png \
-	  openroad -exit -no_init -no_splash scripts/picture.tcl > build/picture_top.log 2>&1
+	  PICTURE_DEF=build/tsu_top/final/tsu_top.def PICTURE_RESOLUTION=0.6 PICTURE_OUT=$(CURDIR)/doc/images/tsu_top.png \
+	  openroad -gui -exit -no_init -no_splash scripts/picture.tcl > build/picture_top.log 2>&1
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  PICTURE_DEF=build/tsu_bank/final/tsu_bank.def PICTURE_RESOLUTION=0.3 PICTURE_OUT=$(CURDIR)/doc/images/tsu_bank.png \
-	  openroad -exit -no_init -no_splash scripts/picture.tcl > build/picture_bank.log 2>&1
+	  openroad -gui -exit -no_init -no_splash scripts/picture.tcl > build/picture_bank.log 2>&1
 
 # Feed points of the top's supplies on M7 at the chip grid's pitch, for the static drop check
 CHIP_GRID_PITCH_UM := 40
