@@ -74,12 +74,28 @@ grid with coarser rows, or rows that miss a band, gives a larger drop.
 
 .. table:: Static drop
 
-   =====  =====  =============================================
+   =====  =====  ==============================================================
    Level  Limit  Last figure
-   =====  =====  =============================================
-   bank   1.0%   0.47%, release run of the bank
-   top    1.5%   cells 0.77%; banks' nodes 2.83% (open, see below)
-   =====  =====  =============================================
+   =====  =====  ==============================================================
+   bank   1.0%   0.47%, whole run of the bank
+   top    1.5%   cells 0.77% and register files 1.38% (``make ir-cells``)
+   top    1.5%   banks' nodes 2.83% (open, see below)
+   =====  =====  ==============================================================
+
+These figures come from the bank's whole sign-off run and the top's run
+``--only gatesim,power,ir`` on the same reference build of the released
+layout. Inside a bank the two levels add. By the sign-off figures that is
+2.83% at the top's worst bank node (bank 1, VSS) and 0.47% in the bank,
+3.30% against the budget of 2.5%, and 3.09% on VDD. The top's share there
+is the drop solver's reading of each bank's whole current brought in at
+one node on the bank's centre line, which crowds it into the few M7
+straps next to that line. With M6 near zero resistance (the bank's pins
+and the top's own M6 straps), which spreads the current over the bank's
+width as the bank itself does, the same node reads 1.3 mV (0.19%), and the sum is 0.66% (Top static drop
+and the power grid, section The released grid). That is an estimate and
+not a sign-off figure, so the top's row stays open. The register files
+and standard cells of the top take no drop from a bank, and their figures
+stand against the top's 1.5% alone.
 
 Clock
 -----

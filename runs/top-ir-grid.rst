@@ -189,9 +189,104 @@ solver's run on its routed DEF, with each bank at 67.5 mW and the cells'
 power left out, read 18.3 mV at the worst bank node on VDD (2.61%) and
 30.7 mV (4.39%) on VSS.
 
-The lumped bank node stays open in ``signoff/pending`` as a tool row. The
-project's own check ``make ir-cells`` reads the sign-off run's voltage
-files and judges every standard cell's supply pin against the 1.5%.
+The lumped bank node stays open in ``signoff/pending`` as a tool row.
+
+The released grid
+-----------------
+
+We ran the sign-off run ``--only gatesim,power,ir`` again on the reference
+build of the released layout (top DEF with SHA-256 8167dc306a5f..., output
+``build/h_ir/so_top``). Each bank counts at the 67.52 mW of the bank's own
+whole run of the same build, and the run gives the release figures again::
+
+   OPEN  ir           0 of 2 items passed, 1342 s
+           fail drop/VDD: 2.6167 % (at most 1.5), 18.3 mV at u_bank_4 (221.238, 360.237)
+           fail drop/VSS: 2.8304 % (at most 1.5), 19.8 mV at u_bank_1 (49.464, 262.317)
+   figures: power_mw=619.82
+
+We ran copies of that run's own solver scripts (``ir/VDD.tcl`` and
+``ir/VSS.tcl``) by hand on the run's database, with one layer's resistance
+changed in each copy. The unchanged copies wrote the run's voltage files
+byte for byte. The solver refuses a layer at exactly zero::
+
+   [WARNING PSM-0020] M6 has zero resistance.
+   [ERROR PSM-0021] Resistance map constains invalid values.
+
+so the layer was set to 0.0001 ohm a square (or a cut) instead, against
+0.38 to 11.8 ohm for these layers.
+
+.. list-table:: Drop with one layer near zero resistance, released grid (mV)
+   :header-rows: 1
+
+   * - Layer near zero
+     - Bank 4 node, VDD
+     - Bank 1 node, VSS
+     - Worst memory node, VDD
+     - Worst memory node, VSS
+   * - none
+     - 18.3
+     - 19.8
+     - 9.7
+     - 7.9
+   * - M7
+     - 4.6
+     - 5.7
+     - 4.1
+     - 4.0
+   * - V6
+     - 17.6
+     - 19.3
+     - 9.5
+     - 7.8
+   * - M6
+     - 1.2
+     - 1.3
+     - 6.7
+     - 5.5
+   * - V5
+     - 18.3
+     - 19.8
+     - 9.1
+     - 7.4
+   * - M5
+     - 18.2
+     - 19.7
+     - 6.6
+     - 5.6
+
+M6 and M7 now carry the bank node's drop, and the vias and M5 add at most
+0.7 mV to it. The solver ties the lumped node to the bank's sixteen
+M6 pin straps at the bank's centre line, so the bank's current enters
+those 0.288 um straps there and runs sideways to the nearest top M7 strap,
+0.9 um away, and then along that strap to the feed rows. The largest
+currents of the VSS run around bank 1 are on exactly that path::
+
+   M7,50.3550,286.1910,M7,50.3550,286.6170,9.155e-03
+   M6,49.4640,286.6170,M6,50.3550,286.6170,8.950e-03
+   M6,49.4640,243.4170,M6,50.3550,243.4170,6.446e-03
+
+With M6 near zero (the bank's pins and the top's own M6 straps alike) the
+current spreads along the pin straps to every M7 strap over the bank and
+the node reads 1.3 mV. In the bank itself the
+current is spread over the whole grid and enters through all of these
+straps, so the lumped figure overstates the drop at the bank's pins.
+Taking M6 near zero as an estimate of the real drop at the pins, the two
+levels add up to 1.3 mV (0.19%) and the bank's own 0.47%, which is 0.66%.
+This is an estimate from copies of the run, not a sign-off figure.
+
+The worst memory nodes read 9.7 mV on VDD (1.38%, ``u_rob.g_memory[0]``)
+and 7.9 mV on VSS (1.13%, ``u_rob.g_memory[3]``), and depend on M7, M6 and
+M5 alike. The project's own check ``make ir-cells`` reads the sign-off
+run's voltage files and judges every supply pin except the banks' lumped
+nodes against the 1.5%, the register files included. On this run it
+passes::
+
+   ir-cells: PASS VDD: worst judged pin 9.7 mV (1.38%) at u_rob.g_memory[0].u_memory.u_macro (fakeregfile_128x64) (121.144, 42.096), at most 1.5%
+   ir-cells: PASS VSS: worst judged pin 7.9 mV (1.13%) at u_rob.g_memory[3].u_memory.u_macro (fakeregfile_128x64) (149.548, 77.616), at most 1.5%
+
+The standard cells read 5.3 mV on VDD and 5.4 mV on VSS (0.76% and 0.77%).
 
 Not run: a transient or dynamic drop, current density (the kit has no
 limits), and any check of the drop inside a bank at the top's feed points.
+The split was made on the released layout only, not on the other grids of
+this page.

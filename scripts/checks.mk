@@ -102,9 +102,9 @@ check-vt-selftest:
 	  echo "selftest: the check passed a netlist over the limit"; exit 1; fi
 	@echo "selftest: the netlist over the limit failed as expected"
 
-# Static drop at the top's standard-cell supply pins, from a sign-off run's ir folder. The
-# solver takes a macro's whole current in at its terminal node, one per supply pin, so those
-# nodes are reported here without being judged.
+# Static drop at the top's supply pins, from a sign-off run's ir folder. Standard cells and the
+# register files are judged. The solver takes a bank's whole current in at one node for each
+# net, so the banks' nodes are reported here without being judged.
 IR_BUILD ?= build/ircheck
 IR_RUN ?= build/signoff/$(TOP_DESIGN)
 IR_DEF ?= $(TOP_BUILD)/final/$(TOP_DESIGN).def
@@ -113,7 +113,7 @@ IR_LIMITS ?= signoff/$(TOP_DESIGN).limits.toml
 .PHONY: ir-cells ir-cells-selftest
 
 ir-cells:
-	@python3 scripts/ir_cells.py --run $(IR_RUN) --def $(IR_DEF) --limits $(IR_LIMITS) \
+	@python3 scripts/ir_cells.py --run $(IR_RUN) --def $(IR_DEF) --limits $(IR_LIMITS) --lumped $(BANK_TOP) \
 	  --report $(IR_BUILD)/$(notdir $(IR_RUN)).txt
 
 # Each case is run once per expected line, and must end as that line says and print it.
@@ -124,7 +124,7 @@ ir-cells-selftest:
 	@python3 $(ir_selftest_case)/make_bad.py $(ir_selftest_case)/good $(ir_selftest_build)
 	@missing=0; while read -r case outcome text; do \
 	  dir=$(ir_selftest_build)/$$case; \
-	  python3 scripts/ir_cells.py --run $$dir --def $$dir/tsu_top.def --limits $$dir/limits.toml \
+	  python3 scripts/ir_cells.py --run $$dir --def $$dir/tsu_top.def --limits $$dir/limits.toml --lumped tsu_bank \
 	    --report $$dir/report.txt > $$dir/output.txt 2>&1; status=$$?; \
 	  if [ $$outcome = pass ] && [ $$status -ne 0 ]; then echo "selftest: $$case failed, expected to pass"; missing=1; \
 	  elif [ $$outcome = fail ] && [ $$status -ne 1 ]; then echo "selftest: $$case ended with $$status, expected 1"; missing=1; \

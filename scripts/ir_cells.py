@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop at the standard cells' supply pins of the top, from a sign-off run's ir folder."""
+"""Static drop at the top's supply pins, all but the hardened blocks' lumped nodes, from a sign-off run's ir folder."""
 import argparse
 import hashlib
 import json
@@ -13,6 +13,7 @@ HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"
 CELL_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R")
 SUPPLY_LINE = re.compile(r"^Supply voltage\s*:\s*(\S+)\s*V\s*$")
 SHOWN_ERRORS = 5
+KINDS = ("cell", "macro", "block")
 
 
 class CheckError(Exception):
@@ -108,18 +109,16 @@ def read_limit(path):
     return float(limit)
 
 
-def scan_net(path, net, supply, limit_uv, masters):
+def scan_net(path, net, supply, limit_uv, masters, lumped):
     if not os.path.isfile(path):
         raise CheckError(f"{path}: missing")
     if os.path.getsize(path) == 0:
         raise CheckError(f"{path}: empty")
 
     rows = 0
-    cells = 0
-    over = 0
-    macros = 0
-    worst_cell = None
-    worst_macro = None
+    counts = {kind: 0 for kind in KINDS}
+    over = {kind: 0 for kind in KINDS}
+    worst = {kind: None for kind in KINDS}
     errors = []
     with open(path) as table:
         for number, line in enumerate(table, 1):
@@ -145,16 +144,16 @@ def scan_net(path, net, supply, limit_uv, masters):
 
             rows += 1
             drop = supply - voltage if net == "VDD" else voltage
-            point = (drop, name, master, x, y)
-            if master.endswith(CELL_SUFFIXES):
-                cells += 1
-                over += round(1e6 * drop) > limit_uv
-                if worst_cell is None or drop > worst_cell[0]:
-                    worst_cell = point
+            if master in lumped:
+                kind = "block"
+            elif master.endswith(CELL_SUFFIXES):
+                kind = "cell"
             else:
-                macros += 1
-                if worst_macro is None or drop > worst_macro[0]:
-                    worst_macro = point
+                kind = "macro"
+            counts[kind] += 1
+            over[kind] += round(1e6 * drop) > limit_uv
+            if worst[kind] is None or drop > worst[kind][0]:
+                worst[kind] = (drop, name, master, x, y)
 
     if errors:
         shown = errors[:SHOWN_ERRORS]
@@ -163,9 +162,9 @@ def scan_net(path, net, supply, limit_uv, masters):
         raise CheckError("\n".join(shown))
     if rows == 0:
         raise CheckError(f"{path}: no rows after the header")
-    if cells == 0:
+    if counts["cell"] == 0:
         raise CheckError(f"{path}: no standard-cell rows")
-    return rows, cells, over, macros, worst_cell, worst_macro
+    return rows, counts, over, worst
 
 
 def describe(point, supply):
@@ -180,6 +179,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--lumped", nargs="*", default=[], help="masters whose whole current the solver lumps at one node")
     args = parser.parse_args()
 
     lines = []
@@ -199,6 +199,10 @@ def main():
         supply = read_supply(os.path.join(ir, "VDD.log"))
         limit = read_limit(args.limits)
         masters = read_masters(args.def_path)
+        lumped = set(args.lumped)
+        absent = sorted(lumped - set(masters.values()))
+        if absent:
+            raise CheckError(f"{args.def_path}: no instance of {', '.join(absent)}, whose nodes were to be left unjudged")
         say(f"ir-cells: {compare_with_run(args.run, args.def_path)}")
     except CheckError as error:
         for text in str(error).splitlines():
@@ -211,24 +215,35 @@ def main():
         limit_uv = round(1e4 * limit * supply, 3)
         say(f"ir-cells: supply {supply:g} V from {ir}/VDD.log, limit {limit:g}% ({10 * limit * supply:.2f} mV) "
             f"from {args.limits}, {len(masters)} instances in the DEF")
+        if lumped:
+            say(f"ir-cells: nodes of {', '.join(sorted(lumped))} are lumped and reported without a verdict")
 
         for net in args.nets:
             path = os.path.join(ir, f"{net}.voltage.csv")
             try:
-                rows, cells, over, macros, worst_cell, worst_macro = scan_net(path, net, supply, limit_uv, masters)
+                rows, counts, over, worst = scan_net(path, net, supply, limit_uv, masters, lumped)
             except CheckError as error:
                 for text in str(error).splitlines():
                     say(f"ir-cells: FAIL {net}: {text}")
                 failed += 1
                 continue
-            say(f"ir-cells: {net}: {rows} rows, {cells} standard-cell pins, {macros} macro terminals")
-            if worst_macro is None:
+            say(f"ir-cells: {net}: {rows} rows, {counts['cell']} standard-cell pins, {counts['macro']} macro terminals, "
+                f"{counts['block']} block nodes")
+            say(f"ir-cells: {net}: worst cell {describe(worst['cell'], supply)}")
+            if worst["macro"] is None:
                 say(f"ir-cells: {net}: no macro terminal")
             else:
-                say(f"ir-cells: {net}: worst macro terminal {describe(worst_macro, supply)}, not judged")
-            verdict = "PASS" if round(1e6 * worst_cell[0]) <= limit_uv else "FAIL"
-            say(f"ir-cells: {net}: {over} standard-cell pins over the limit")
-            say(f"ir-cells: {verdict} {net}: worst cell {describe(worst_cell, supply)}, at most {limit:g}%")
+                say(f"ir-cells: {net}: worst macro terminal {describe(worst['macro'], supply)}")
+            if worst["block"] is None:
+                say(f"ir-cells: {net}: no block node")
+            else:
+                say(f"ir-cells: {net}: worst block node {describe(worst['block'], supply)}, not judged")
+            say(f"ir-cells: {net}: {over['cell']} standard-cell pins and {over['macro']} macro terminals over the limit")
+
+            judged = max((worst[kind] for kind in ("cell", "macro") if worst[kind] is not None),
+                         key=lambda point: point[0])
+            verdict = "PASS" if round(1e6 * judged[0]) <= limit_uv else "FAIL"
+            say(f"ir-cells: {verdict} {net}: worst judged pin {describe(judged, supply)}, at most {limit:g}%")
             if verdict == "PASS":
                 passed += 1
             else:

@@ -48,6 +48,10 @@ CASES = {
     "cell_at_limit": lambda case: (
         edit(case / "ir/VDD.voltage.csv", "12.0810,1.3500,0.691000", "12.0810,1.3500,0.689500"),
         edit(case / "ir/VSS.voltage.csv", "15.0540,1.0800,0.004000", "15.0540,1.0800,0.010500")),
+    "memory_over_vdd": lambda case: edit(case / "ir/VDD.voltage.csv", "25.0000,5.0000,0.690500", "25.0000,5.0000,0.688000"),
+    "memory_over_vss": lambda case: edit(case / "ir/VSS.voltage.csv", "25.0000,5.0000,0.007000", "25.0000,5.0000,0.011000"),
+    "bank_far_over": lambda case: edit(case / "ir/VDD.voltage.csv", "5.0000,5.0000,0.660000", "5.0000,5.0000,0.500000"),
+    "no_bank": lambda case: edit(case / "tsu_top.def", "u_bank_0 tsu_bank ", "u_bank_0 tsu_bank_old "),
     "cell_above_limit": lambda case: edit(case / "ir/VSS.voltage.csv", "15.0540,1.0800,0.004000", "15.0540,1.0800,0.010501"),
     "unparsed_line": lambda case: append(case / "ir/VDD.voltage.csv", "hold12,VDD,M1,12.0810,1.3500"),
     "unparsed_value": lambda case: edit(case / "ir/VSS.voltage.csv", "1.0800,0.006000", "1.0800,0.00600O"),
