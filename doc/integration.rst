@@ -91,8 +91,8 @@ is the drop solver's reading of each bank's whole current brought in at
 one node on the bank's centre line, which crowds it into the few M7
 straps next to that line. With M6 near zero resistance (the bank's pins
 and the top's own M6 straps), which spreads the current over the bank's
-width as the bank itself does, the same node reads 1.3 mV (0.19%), and the sum is 0.66% (Top static drop
-and the power grid, section The released grid). That is an estimate and
+width as the bank itself does, the same node reads 1.3 mV (0.19%), and
+the sum is 0.66% (Top static drop and the power grid, section The released grid). That is an estimate and
 not a sign-off figure, so the top's row stays open. The register files
 and standard cells of the top take no drop from a bank, and their figures
 stand against the top's 1.5% alone.
@@ -191,21 +191,25 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers, as the
 sign-off command does, so the clock insertion is common to both sides of a
-port. The 30 ps setup uncertainty comes out of the inside share, and every
-port may change at the mean arrival (a minimum delay of 0), which the hold
-repair of both levels assumes.
+port. The 30 ps setup uncertainty comes out of the inside share. Every
+port may change at the mean arrival (a minimum delay of 0) except the bank's
+inputs, which change no earlier than 50 ps after it in both modes. The
+bank's hold repair counts on that, and the top holds it: its hold repair
+and sign-off see each bank pin's need in the bank's timing views, and the
+top's flow pads its own shortest paths into the banks (Arugula-TSU
+specification, section Port budgets).
 
 .. table:: Port budgets
 
-   =========================================  =============  ======  ==================================
-   Ports                                      Outside        Inside  Constraints
-   =========================================  =============  ======  ==================================
-   bank inputs, all eight placements          524 ps (55%)   428 ps  ``flow/sdc/tsu_bank_func.sdc``
-   bank outputs, all eight placements         571 ps (60%)   381 ps  ``flow/sdc/tsu_bank_func.sdc``
-   top engine ports (``eng_*``)               380 ps         572 ps  ``flow/sdc/tsu_top_func.sdc``
-   top ``tm_*``, ``dsp_*``, reset and test    475 ps         477 ps  ``flow/sdc/tsu_top_func.sdc``
-   every port of both levels in shift         4.0 ns         6.0 ns  ``flow/sdc/*_shift.sdc``
-   =========================================  =============  ======  ==================================
+   =======================================  ============  ======  ===================================================
+   Ports                                    Outside       Inside  Constraints
+   =======================================  ============  ======  ===================================================
+   bank inputs, all eight placements        524 ps (55%)  428 ps  ``flow/sdc/tsu_bank_func.sdc``, minimum 50 ps
+   bank outputs, all eight placements       571 ps (60%)  381 ps  ``flow/sdc/tsu_bank_func.sdc``
+   top engine ports (``eng_*``)             380 ps        572 ps  ``flow/sdc/tsu_top_func.sdc``
+   top ``tm_*``, ``dsp_*``, reset and test  475 ps        477 ps  ``flow/sdc/tsu_top_func.sdc``
+   every port of both levels in shift       4.0 ns        6.0 ns  ``flow/sdc/*_shift.sdc``, bank inputs minimum 50 ps
+   =======================================  ============  ======  ===================================================
 
 The bank's budgets follow from its pins. Every bank input goes straight
 into a register, so the outside share carries the launch at the spine's

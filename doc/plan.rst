@@ -414,15 +414,16 @@ The 30 ps setup uncertainty comes out of the inside share.
 
 .. table:: Port budgets in the func mode, and in shift at the top
 
-   ======================================================  =============  ======
-   Ports                                                   Outside        Inside
-   ======================================================  =============  ======
-   bank inputs                                             524 ps (55%)   428 ps
-   bank outputs                                            571 ps (60%)   381 ps
-   top engine ports                                        380 ps         572 ps
-   top traffic manager, dispatcher, reset and test ports   475 ps         477 ps
-   every top port in shift mode                            4.0 ns         6.0 ns
-   ======================================================  =============  ======
+   ======================================================  =============  ======  ========
+   Ports                                                   Outside        Inside  Earliest
+   ======================================================  =============  ======  ========
+   bank inputs                                             524 ps (55%)   428 ps  50 ps
+   bank outputs                                            571 ps (60%)   381 ps  0
+   top engine ports                                        380 ps         572 ps  0
+   top traffic manager, dispatcher, reset and test ports   475 ps         477 ps  0
+   every top port in shift mode                            4.0 ns         6.0 ns  0
+   bank inputs in shift mode                               4.0 ns         6.0 ns  50 ps
+   ======================================================  =============  ======  ========
 
 A bank input has its register at the pin, so the outside share carries the
 launch at the spine's end and the crossing of up to 360 um. A bank output
@@ -431,6 +432,27 @@ register at the far end, which needs the larger share. One set of bank
 budgets holds in all eight placements. It is checked against the farthest
 row and confirmed by flat timing with extracted parasitics across both
 levels.
+
+The earliest column is the minimum delay, the time after the mean arrival
+before which a port may not change. A bank input is launched by a register
+of the top and crosses the spine, so it does not change at the mean arrival,
+and every picosecond that the bank may count on saves hold cells in all
+eight copies. In the release 1.0 layout the top's data reached the 4,264
+data pins of the eight banks, at the fast corner with early derates, 13.6
+to 209 ps after the bank's mean arrival, 101 ps at the median, and 90% of
+them 52 ps or later. The bank counts on 50 ps, and the top holds it
+through the bank's timing views. An input whose register inside meets hold
+only with those 50 ps asks for them in the view's hold arc, and the top's
+hold repair pads that path on the top's side, with the top's own 8 ps of
+hold uncertainty as margin, so the bank's check keeps its 8 ps as well. An
+input whose path inside has hold slack to spare may arrive earlier. The
+top's hold check through the views and the flat timing over both levels
+judge both sides together. In the release 1.0 layout 552 of the pins arrived before
+58 ps, short by 7.4 ns in all. The few of them that need it are padded
+once at the top, where a cell in the bank would be placed eight times.
+Bank outputs stay at 0. The top's registers that take them
+are clocked up to 23 ps after the bank's mean arrival, so the top pads
+those short paths on its own side as before.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

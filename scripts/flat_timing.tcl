@@ -374,6 +374,96 @@ figure derated_insertion_early_min_ps [format %.1f $earliest]
 figure derated_insertion_late_max_ps [format %.1f $latest]
 figure derated_skew_ps [format %.1f [expr {$latest - $earliest}]]
 
+# Bank pin budgets. Each bank's budgets count from the mean clock arrival at its own registers,
+# midway between early and late, as its SDC does. An input's offset is the earliest data arrival
+# at the cells that the pin feeds inside the bank, from any clock rise, less that mean. An
+# output's offset is the hold slack at the top's cells on its net, less the data's earliest
+# arrival at the bank's driver after the mean: the least minimum output delay that the bank
+# could be given.
+proc data_arrivals {pin side} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  set found {}
+  foreach {match early late} [regexp -all -inline "\\($::clock_name \\^\\) \[rf\] (-?\[0-9.\]+):(-?\[0-9.\]+)" $text] {
+    lappend found [expr {$side eq "early" ? $early : $late}]
+  }
+  if {![llength $found]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$found]
+}
+
+set budget_file [open $out/bank_pins.txt w]
+set input_least ""
+set output_least ""
+foreach bank $banks {
+  set middles [lmap arrival [dict get $arrivals "$bank register"] {lindex $arrival 2}]
+  set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  figure ${bank}_register_mean_ps [format %.1f $mean]
+  foreach pin [get_pins $bank/* -filter "direction == input"] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {$port eq $clock_name} {
+      continue
+    }
+    set earliest ""
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $bank/$port] -filter "direction == input"] {
+      if {[get_property $load is_hierarchical]} {
+        continue
+      }
+      set time [data_arrivals $load early]
+      if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+        set earliest $time
+      }
+    }
+    if {$earliest eq ""} {
+      continue
+    }
+    set offset [expr {$earliest - $mean}]
+    puts $budget_file "input [get_full_name $pin] [format %.1f $offset]"
+    if {$input_least eq "" || $offset < [lindex $input_least 0]} {
+      set input_least [list $offset [get_full_name $pin]]
+    }
+  }
+  foreach pin [get_pins $bank/* -filter "direction == output"] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    set driver [lsearch -all -inline -not [lmap candidate \
+      [get_pins -quiet -of_objects [get_nets -quiet $bank/$port] -filter "direction == output"] {
+        expr {[get_property $candidate is_hierarchical] ? "" : $candidate}
+      }] ""]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set launch [data_arrivals $driver early]
+    if {$launch eq ""} {
+      continue
+    }
+    set slack ""
+    foreach load [get_fanout -from $driver -flat -pin_levels 1] {
+      if {[$load is_top_level_port] || [string match $bank/* [get_full_name $load]]
+          || [get_property $load direction] ne "input"} {
+        continue
+      }
+      set value [get_property $load slack_min]
+      if {$value ne "" && $value < 1e20 && ($slack eq "" || $value < $slack)} {
+        set slack $value
+      }
+    }
+    if {$slack eq ""} {
+      continue
+    }
+    set offset [expr {$slack - ($launch - $mean)}]
+    puts $budget_file "output [get_full_name $pin] [format %.1f $offset]"
+    if {$output_least eq "" || $offset < [lindex $output_least 0]} {
+      set output_least [list $offset [get_full_name $pin]]
+    }
+  }
+}
+close $budget_file
+if {$input_least eq "" || $output_least eq ""} {
+  fail "no timed data pins at the banks"
+}
+figure bank_input_offset_min_ps [format %.1f [lindex $input_least 0]] [lindex $input_least 1]
+figure bank_output_offset_min_ps [format %.1f [lindex $output_least 0]] [lindex $output_least 1]
+
 # Registers at each engine's pins, for the insertion report: those that an engine input reaches
 # and those that reach an engine output. Only a session that asks for them lists them.
 if {[info exists ::env(FLAT_ENGINES)]} {

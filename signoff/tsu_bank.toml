@@ -20,11 +20,12 @@ name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.v"]
 
 # Port budgets, one set for all eight placements: 55% of the period
-# outside on inputs and 60% on outputs, from the mean clock arrival.
+# outside on inputs and 60% on outputs, from the mean clock arrival. Inputs
+# change no earlier than 50 ps after it, which the top holds.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.524]
+input_ns = [0.05, 0.524]
 output_ns = [0.0, 0.571]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
@@ -32,7 +33,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.05, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4

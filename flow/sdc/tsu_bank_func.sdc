@@ -35,6 +35,8 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 524 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# The top brings every input at least 50 ps after the mean, and pads its own shortest spine
+# paths to do so, so the bank pads nothing for the first 50 ps.
+set_input_delay {*}$outside -min 50 $inputs
 set_output_delay {*}$outside -max 571 $outputs
 set_output_delay {*}$outside -min 0 $outputs
