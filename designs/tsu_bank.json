@@ -28,10 +28,14 @@
   "bench": {
     "top": "tsu_bank_tb",
     "files": [
+      "tb/tsu_fault_pkg.sv",
       "tb/tsu_ref_pkg.sv",
       "tb/tsu_bank_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "TSU_FAULT_INJECTION"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

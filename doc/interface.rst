@@ -376,6 +376,21 @@ otherwise. A write to a read-only register, or an access to an address above
    * - 7
      - waited request rejected because the thread already had one outstanding
 
+A parity error does not stop the operation that meets it. The bank
+carries out the acquire or release on the lock word and the waiter entry
+as they were read, answers it as that data says, and pulses ``err_parity``,
+which sets bit 2. When the operation changes its lock word, the word is
+written back with fresh parity over the fields as read, so the fault is
+reported once. A lock word that the operation leaves unchanged (a fifth
+hold or a bad release) keeps its fault and is reported again at its next
+read. For example, when the parity bit of the first waiter's NEXT entry is
+inverted, the release still hands the lock to the first waiter, and the
+second waiter becomes the new head. A tail bit inverted in a free lock's
+word is written back by the acquire with fresh parity, and does no harm
+because the next enqueue sets the tail. A fault in a field that the
+operation uses, such as the next context of a NEXT entry, acts on the lock
+as it was read, and only a reset clears the lock table again.
+
 Requests that meet
 ------------------
 

@@ -668,7 +668,10 @@ the top. A figure is printed as a line ``FIGURE name value``.
    ``nesting``                 Up to four holds, a fifth is an error, and
                                the lock passes after the last release.
    ``errors``                  Releases by non-owners and of free locks,
-                               invalid operations, the error pulses.
+                               invalid operations, the error pulses, and
+                               parity faults in a NEXT entry read by a
+                               handoff from two waiters and in lock words
+                               read by an acquire and by a release.
    ``backpressure``            Ingress credits withheld at one end while the
                                other end flows.
    ``reset``                   Reset in mid-traffic and at the minimum
@@ -695,7 +698,9 @@ the top. A figure is printed as a line ``FIGURE name value``.
                      ``dsp_skip_ready``.
    ``errors``        Malformed requests of each class, a second waited
                      request, release and completion errors, each credit on
-                     its own class.
+                     its own class, and the three parity faults of the bank
+                     bench's run, each read from error status bit 2 and
+                     cleared.
    ``config``        Every register, the sequence base written with the
                      buffer empty and not empty, read-only and unused
                      addresses.
@@ -726,11 +731,17 @@ the top. A figure is printed as a line ``FIGURE name value``.
    ``latency``                  ``latency_min_cycles``, ``latency_max_cycles``
    ===========================  ================================================
 
-No run can make a parity error, because every word that a bank writes
-carries even parity and a NEXT entry's parity is checked only after its
-enqueue has written it. A bench cannot corrupt a memory from the ports, so
-``err_parity`` and error status bit 2 are never driven, and the mutants
-that remove them survive (see the record Mutant survivors at both levels).
+No sequence of requests can make a parity error, because every word that a
+bank writes carries even parity and a NEXT entry's parity is checked only
+after its enqueue has written it. The benches therefore corrupt a memory
+through its simulation model. A bench that defines ``TSU_FAULT_INJECTION``
+compiles the package ``tsu_fault_pkg`` (``tb/tsu_fault_pkg.sv``), in which
+it arms a fault by memory, row and bit. The model inverts that stored bit at
+its next read of the row, and the read returns the inverted row. The memory
+is picked by parts of the model's own instance path (``u_next_memory``,
+``u_lock_memory_2``, ``u_bank_5`` at the top), which the RTL and the final
+netlists share. Without the define the model has no hook, so the design's
+own compiles and the project's other simulations are unchanged.
 
 The hot-lock figure counts the operations started on the hot lock per 1,000
 cycles, over the cycles in which requests for it wait in the bank. The

@@ -7,20 +7,23 @@ at the top. We ran the mutant check again on its own at both levels
 whose top bench held uncommitted changes to the workload run, and it drew
 the same five. For each we worked out from the interface specification
 what it changes at the ports. Only one of them, a queue entry written without a push, changes what the
-engines see, and the top bench's backpressure run now fails on it. The
-other four change nothing at the ports from any state that the TSU reaches
-after a reset, so they stay survivors and are listed below as weaknesses.
-No RTL was changed.
+engines see, and the top bench's backpressure run now fails on it. Two
+more, which only hide parity errors, are now caught by the ``errors`` run
+of each bench, which injects memory faults through the register file's
+simulation model (see the record Parity error injection). The last two
+change nothing at the ports from any state that the TSU reaches after a
+reset, so they stay survivors and are listed below as weaknesses. No RTL
+was changed.
 
 .. table:: Survivors
 
    =====  ======  =====================================================  =====================
    Level  Mutant  Change                                                 Outcome
    =====  ======  =====================================================  =====================
-   bank   104     ``^next_of_head[9:0]`` stuck at 0 in the parity check  open, needs a memory
-                  of the NEXT entry read for a handoff                   fault to show
-   top    6       ``status_set[2]`` stuck at 0 in ``tsu_cfg``, so bank   open, needs a memory
-                  parity errors never reach error status bit 2           fault to show
+   bank   104     ``^next_of_head[9:0]`` stuck at 0 in the parity check  caught by ``errors``
+                  of the NEXT entry read for a handoff
+   top    6       ``status_set[2]`` stuck at 0 in ``tsu_cfg``, so bank   caught by ``errors``
+                  parity errors never reach error status bit 2
    top    7       the reset of ``count`` lost in bank 5's south grant    open, shows only from
                   FIFO                                                   a power-up state
    top    91      entry 6 of engine 7's queue in bank 6 clocked          caught by
@@ -73,24 +76,34 @@ bank writes carries even parity, the lock table is cleared to zeros after
 reset, and the parity of a NEXT entry is checked only for a head with a
 waiter behind it, whose enqueue wrote that entry. So no sequence of inputs,
 legal or not, makes a parity error in a memory that returns what was
-written. A bench may not reach inside the design, so it cannot corrupt a
-memory either. The check's proof cuts the memories out and takes their data
-as free inputs, which is why it could not show these two to be equivalent.
+written, and the bench may not reach inside the design to corrupt one.
 
-Probes confirmed the reasoning. A scratch copy of the RTL that inverts the
-parity bit of every NEXT entry written pulsed ``err_parity`` at the first
-handoff from two waiters. The bank bench then failed
-(``err_parity with no parity fault``) in the ``release_behind_release`` and
-``random`` runs, and with mutant 104 added both runs passed. At the top the
-same fault set error status bit 2, and the ``nested`` run failed on it::
+The register file's simulation model now has a hook for this. A bench that
+defines ``TSU_FAULT_INJECTION`` arms a fault in the package
+``tsu_fault_pkg``, by memory (parts of the model's instance path), row and
+bit, and the model inverts that stored bit at its next read of the row. The
+``errors`` run of each bench ends with three such faults: the NEXT entry
+of the first of two waiters, read by the release that hands the lock on,
+and lock words read by an acquire and by a release.
 
-  ERROR cycle 20910: engine 0 thread 0: configuration answer kind 3 tag 0004, expected tag 0000
+Mutant 104 drops the check of the NEXT entry, so the bank bench misses the
+first pulse. The mutant check's own run of it printed::
 
-With mutant 6 added it passed. The ``errors`` run met no handoff from two
-waiters and passed either way.
+  ERROR cycle 4409 (errors): err_parity missing 9 cycles after its operation
+  SUMMARY parity faults: 3 injected, 2 err_parity pulses
+  ERROR cycle 4642 (errors): parity faults: expected three faults and three err_parity pulses
 
-This is a weakness of both benches. No run drives ``err_parity`` or error
-status bit 2, and none can from the ports.
+Mutant 6 keeps bit 2 of the error status at zero, so each of the three
+status reads that follow a fault returns zero::
+
+  ERROR cycle 3220: engine 15 thread 31: configuration answer kind 3 tag 0000, expected tag 0004
+  ERROR cycle 3317: engine 15 thread 31: configuration answer kind 3 tag 0000, expected tag 0004
+  ERROR cycle 3425: engine 15 thread 31: configuration answer kind 3 tag 0000, expected tag 0004
+
+Earlier, before the hook, probes on a scratch copy of the RTL that inverted
+the parity bit of every NEXT entry written had confirmed the reasoning: the
+bank bench failed in the ``release_behind_release`` and ``random`` runs,
+and the top bench's ``nested`` run failed on error status bit 2.
 
 Lost reset of a grant FIFO count
 --------------------------------
@@ -137,20 +150,24 @@ Figures
    =====  ===========================================  ===========  ===========  =====================
    bank   whole sign-off (bank-hold-cells)             30 of 30     19 of 20     104
    bank   ``--only mutants`` before                    30 of 30     19 of 20     104
-   bank   ``--only mutants`` after                     30 of 30     19 of 20     104
+   bank   ``--only mutants`` after backpressure        30 of 30     19 of 20     104
+   bank   ``--only mutants`` after error injection     30 of 30     20 of 20     none
    top    whole sign-off (top-signoff)                 28 of 30     18 of 20     6, 7, 91, 99
    top    ``--only mutants`` before                    28 of 30     18 of 20     6, 7, 91, 99
-   top    ``--only mutants`` after                     28 of 30     19 of 20     6, 7, 99
+   top    ``--only mutants`` after backpressure        28 of 30     19 of 20     6, 7, 99
+   top    ``--only mutants`` after error injection     29 of 30     19 of 20     7, 99
    =====  ===========================================  ===========  ===========  =====================
 
-Both benches then passed every run at both levels (``--only bench``, 13 of
-13 items at the top and 14 of 14 at the bank). The longest top run is still
-the workload, at 8.5 s.
+The runs after error injection were made with
+``--only lock,design,bench,mutants -j 4`` at each level, and every bench
+run passed in them (14 of 14 bench items at the bank and 13 of 13 at the
+top). The mutant check took 65 s at the bank and 650 s at the top, and
+the benches' own runs took 3.2 s and 18.8 s of simulation against 40 s.
 
 Not run
 -------
 
-The gate-level runs, the coverage check and the whole sign-off of either
-level were not run with the changed bench, so the longer backpressure run
-has not been timed on the netlists. Of the project's four-state runs only
-the changed backpressure run was made.
+The whole sign-off of either level was not run with the changed benches.
+The gate-level and coverage runs after error injection are given in the
+record Parity error injection. Of the project's four-state runs only the
+changed backpressure run was made.

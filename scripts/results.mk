@@ -72,9 +72,9 @@ results-netlist:
 	@$(call results_snapshot,$(RESULTS_BANK_NETLIST),$(results_netlist)/$(BANK_TOP).v,$(results_netlist)/provenance.txt)
 	@$(call results_snapshot,$(RESULTS_TOP_NETLIST),$(results_netlist)/$(TOP_DESIGN).v,$(results_netlist)/provenance.txt)
 	@$(call results_cells,$(results_netlist),$(results_netlist)/$(BANK_TOP).v $(results_netlist)/$(TOP_DESIGN).v)
-	@printf '%s\n' $(results_netlist_files) $(results_netlist)/$(BANK_TOP).v tb/tsu_ref_pkg.sv > $(results_netlist)/bank.f
+	@printf '%s\n' $(results_netlist_files) $(results_netlist)/$(BANK_TOP).v tb/tsu_fault_pkg.sv tb/tsu_ref_pkg.sv > $(results_netlist)/bank.f
 	@printf '%s\n' $(results_netlist_files) $(results_netlist)/$(BANK_TOP).v $(results_netlist)/$(TOP_DESIGN).v \
-	  tb/tsu_ref_pkg.sv > $(results_netlist)/top.f
+	  tb/tsu_fault_pkg.sv tb/tsu_ref_pkg.sv > $(results_netlist)/top.f
 	@$(call results_all,$(results_netlist),$(RESULTS_NETLIST_OPTIONS),final netlists)
 
 # Each bad copy must fail the check on the row that its case names, and a folder without runs
@@ -107,7 +107,7 @@ results-selftest:
 	@python3 $(RESULTS_BAD) late --name tsu_bank_late --inner $(BANK_TOP) --ends north,south $(late_top)/late.v
 	@$(call results_cells,$(late_top),$(late_top)/$(BANK_TOP).v $(late_top)/$(TOP_DESIGN).v)
 	@printf '%s\n' --timescale 1ns/1ps $(late_top)/cells.v $(RESULTS_MEMORY_MODEL) $(late_top)/$(BANK_TOP).v \
-	  $(late_top)/late.v $(late_top)/$(TOP_DESIGN).v tb/tsu_ref_pkg.sv > $(late_top)/top.f
+	  $(late_top)/late.v $(late_top)/$(TOP_DESIGN).v tb/tsu_fault_pkg.sv tb/tsu_ref_pkg.sv > $(late_top)/top.f
 	@$(call results_top_latency,$(late_top),$(RESULTS_NETLIST_OPTIONS))
 
 # Every bank of the top netlist with its grants seven cycles late, 16 in all
@@ -118,7 +118,7 @@ results-selftest:
 	@python3 $(RESULTS_BAD) late --name tsu_bank_late --inner $(BANK_TOP) --ends north,south --cycles 7 $(late_all)/late.v
 	@$(call results_cells,$(late_all),$(late_all)/$(BANK_TOP).v $(late_all)/$(TOP_DESIGN).v)
 	@printf '%s\n' --timescale 1ns/1ps $(late_all)/cells.v $(RESULTS_MEMORY_MODEL) $(late_all)/$(BANK_TOP).v \
-	  $(late_all)/late.v $(late_all)/$(TOP_DESIGN).v tb/tsu_ref_pkg.sv > $(late_all)/top.f
+	  $(late_all)/late.v $(late_all)/$(TOP_DESIGN).v tb/tsu_fault_pkg.sv tb/tsu_ref_pkg.sv > $(late_all)/top.f
 	@$(call results_top_latency,$(late_all),$(RESULTS_NETLIST_OPTIONS))
 
 # The bank netlist with its south grants one cycle late
@@ -127,7 +127,7 @@ results-selftest:
 	@python3 $(RESULTS_BAD) late --name $(BANK_TOP) --inner tsu_bank_core --ends south $(late_bank)/late.v
 	@$(call results_cells,$(late_bank),$(late_bank)/core.v)
 	@printf '%s\n' --timescale 1ns/1ps $(late_bank)/cells.v $(RESULTS_MEMORY_MODEL) $(late_bank)/core.v \
-	  $(late_bank)/late.v tb/tsu_ref_pkg.sv > $(late_bank)/bank.f
+	  $(late_bank)/late.v tb/tsu_fault_pkg.sv tb/tsu_ref_pkg.sv > $(late_bank)/bank.f
 	@$(call results_bank_latency,$(late_bank),$(RESULTS_NETLIST_OPTIONS))
 
 # The RTL with an arbiter that rests for a cycle after each issue

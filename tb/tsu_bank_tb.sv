@@ -129,7 +129,11 @@ module tsu_bank_tb;
   expected_grant_t expected_grants[2][$];
   int expected_release[$];
   int expected_invalid[$];
+  int expected_parity[$];
   int send_percent;
+
+  // Tag of the request that is to meet the fault armed in tsu_fault_pkg
+  int fault_tag;
 
   // Grant merge model of each end. A credit driven at edge j can first be
   // used for a grant seen at edge j + 2, so returns pass two stages before
@@ -165,6 +169,7 @@ module tsu_bank_tb;
   int grants_seen;
   int release_errors_seen;
   int invalid_errors_seen;
+  int parity_errors_seen;
   int latency_min;
   int latency_max;
   int last_issue[int];
@@ -228,6 +233,9 @@ module tsu_bank_tb;
       expected_grants[i].delete();
     expected_release.delete();
     expected_invalid.delete();
+    expected_parity.delete();
+    fault_tag = -1;
+    tsu_fault_pkg::disarm();
     foreach (merge_fill[i]) begin
       merge_fill[i] = 0;
       bank_credits[i] = MERGE_CREDITS;
@@ -320,6 +328,10 @@ module tsu_bank_tb;
       LOCK_INVALID: expected_invalid.push_back(cycle);
       default: ;
     endcase
+    if (fault_tag >= 0 && item.tag == 16'(fault_tag)) begin
+      expected_parity.push_back(cycle);
+      fault_tag = -1;
+    end
     if (result.answer) begin
       expected.grant = tsu_lock_table::bank_grant(result);
       expected.issued = cycle;
@@ -519,8 +531,7 @@ module tsu_bank_tb;
     // Errors and grants
     take_error(err_release, "err_release", expected_release, release_errors_seen);
     take_error(err_invalid, "err_invalid", expected_invalid, invalid_errors_seen);
-    if (err_parity)
-      fail("err_parity with no parity fault");
+    take_error(err_parity, "err_parity", expected_parity, parity_errors_seen);
     credit_in();
     if (gnt_n_valid)
       take_grant(NORTH, gnt_n_data);
@@ -752,7 +763,8 @@ module tsu_bank_tb;
     foreach (expected_grants[i])
       if (expected_grants[i].size() > 0)
         return 0;
-    return expected_release.size() == 0 && expected_invalid.size() == 0;
+    return expected_release.size() == 0 && expected_invalid.size() == 0 &&
+           expected_parity.size() == 0;
   endfunction
 
   task automatic wait_quiet(int timeout);
@@ -1565,6 +1577,86 @@ module tsu_bank_tb;
     free_all_locks();
   endtask
 
+  // Parity faults
+  // The memory model inverts one stored bit at the next read of the row, and
+  // the request sent here is the one that is to read it.
+  function automatic void send_faulty(int context_index, bit [1:0] op, int lock, string memory,
+                                      int row, int bit_index);
+    tsu_fault_pkg::arm("", memory, row, bit_index);
+    fault_tag = int'(new_tag());
+    send(context_index, op, lock, 16'(fault_tag), 0);
+  endfunction
+
+  // Lock l's word is half l[0] of row l[9:3] in lock memory l[2:1]
+  function automatic void send_lock_fault(int context_index, bit [1:0] op, int lock, int field_bit);
+    send_faulty(context_index, op, lock, $sformatf("u_lock_memory_%0d", (lock / 2) % 4), lock / 8,
+                32 * (lock % 2) + field_bit);
+  endfunction
+
+  function automatic void check_fault_met(string what);
+    if (tsu_fault_pkg::fault_armed || fault_tag >= 0)
+      fail($sformatf("the fault in %s was not read by its operation", what));
+    tsu_fault_pkg::disarm();
+    fault_tag = -1;
+  endfunction
+
+  // The operation that meets a parity fault goes ahead on the data as read,
+  // and the word that it writes back carries fresh parity. The model's
+  // grants check the first, and the err_parity pulses, one for each fault
+  // and none later on that lock, the second.
+  task automatic parity_faults();
+    int owner;
+    int first;
+    int second;
+    int injected;
+    owner = context_of(3, 4);
+    first = context_of(5, 6);
+    second = context_of(12, 9);
+    injected = tsu_fault_pkg::faults_injected;
+
+    // NEXT entry of the first of two waiters, read by the handoff
+    acquire(owner, 440);
+    wait_quiet(400);
+    acquire(first, 440);
+    wait_quiet(400);
+    acquire(second, 440);
+    wait_quiet(400);
+    send_faulty(owner, LANE_RELEASE, 440, "u_next_memory", first / 4, 16 * (first % 4) + 9);
+    wait_quiet(400);
+    check_fault_met("the NEXT entry");
+    release_lock(first, 440);
+    wait_quiet(400);
+    release_lock(second, 440);
+    wait_quiet(400);
+
+    // Lock word read by an acquire, a tail bit of a free lock inverted
+    send_lock_fault(owner, LANE_ACQUIRE, 441, 25);
+    wait_quiet(400);
+    check_fault_met("the lock word of an acquire");
+    acquire(first, 441);
+    wait_quiet(400);
+    release_lock(owner, 441);
+    wait_quiet(400);
+    release_lock(first, 441);
+    wait_quiet(400);
+
+    // Lock word read by a release, its parity bit inverted
+    acquire(owner, 446);
+    wait_quiet(400);
+    send_lock_fault(owner, LANE_RELEASE, 446, 31);
+    wait_quiet(400);
+    check_fault_met("the lock word of a release");
+    acquire(second, 446);
+    wait_quiet(400);
+    release_lock(second, 446);
+    wait_quiet(400);
+
+    $display("SUMMARY parity faults: %0d injected, %0d err_parity pulses",
+             tsu_fault_pkg::faults_injected - injected, parity_errors_seen);
+    if (tsu_fault_pkg::faults_injected - injected != 3 || parity_errors_seen != 3)
+      fail("parity faults: expected three faults and three err_parity pulses");
+  endtask
+
   // Bad releases and invalid operations, which change nothing
   task automatic test_errors();
     int a;
@@ -1643,6 +1735,8 @@ module tsu_bank_tb;
     run_agents(3000);
     stop_agents(4000);
     free_all_locks();
+
+    parity_faults();
   endtask
 
   // Grant FIFOs filled to the throttle, then credits withheld at random
@@ -1970,6 +2064,7 @@ module tsu_bank_tb;
     grants_seen = 0;
     release_errors_seen = 0;
     invalid_errors_seen = 0;
+    parity_errors_seen = 0;
     latency_min = 32'h4000_0000;
     latency_max = 0;
     init_cycle = -1;

@@ -1,5 +1,7 @@
 --timescale 1ns/1ps
 +incdir+rtl
++define+TSU_FAULT_INJECTION
+tb/tsu_fault_pkg.sv
 rtl/sim/fakeregfile_128x64.v
 tb/sim_cells.v
 rtl/tsu_bank.v

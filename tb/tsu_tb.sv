@@ -330,6 +330,7 @@ module tsu_tb;
   // Bench state after a reset, common to the engines, dispatcher and traffic manager
   function automatic void reset_bench();
     model.reset();
+    tsu_fault_pkg::disarm();
     for (int c = 0; c < CONTEXTS; c++) begin
       program_head[c] = 0;
       program_count[c] = 0;
@@ -1860,7 +1861,85 @@ module tsu_tb;
     end
     expect_status(spare, 8'h10);
     credits_home();
+
+    parity_faults(spare, a, b, c);
+    credits_home();
     drain_and_finish();
+  endtask
+
+  // Parity faults
+  // The memory model inverts one stored bit of a bank memory at its next
+  // read of the row. The operation that reads it goes ahead on the data as
+  // read, which the model's grants check, and sets error status bit 2.
+  function automatic void arm_fault(int id, string memory, int row, int bit_index);
+    tsu_fault_pkg::arm($sformatf("u_bank_%0d", id / LOCKS), memory, row, bit_index);
+  endfunction
+
+  // Lock l's word is half l[0] of row l[9:3] in lock memory l[2:1]
+  function automatic void arm_lock_fault(int id, int field_bit);
+    int lock;
+    lock = id % LOCKS;
+    arm_fault(id, $sformatf("u_lock_memory_%0d", (lock / 2) % 4), lock / 8, 32 * (lock % 2) + field_bit);
+  endfunction
+
+  function automatic void fault_met(string what);
+    if (tsu_fault_pkg::fault_armed)
+      fail($sformatf("the fault in %s was not read by its operation", what));
+    tsu_fault_pkg::disarm();
+    model.cfg.set_error(ERR_PARITY);
+  endfunction
+
+  task automatic parity_faults(int spare, int owner, int first, int second);
+    int id;
+    int injected;
+    injected = tsu_fault_pkg::faults_injected;
+
+    // NEXT entry of the first of two waiters, read by the handoff
+    id = random_below(LOCK_IDS);
+    acquire_lock(owner, key_for(id));
+    claim(first, 16'(random_word()));
+    push_step(first, STEP_ACQUIRE, key_for(id));
+    settle(20);
+    claim(second, 16'(random_word()));
+    push_step(second, STEP_ACQUIRE, key_for(id));
+    settle(20);
+    arm_fault(id, "u_next_memory", first / 4, 16 * (first % 4) + 9);
+    release_lock(owner, key_for(id));
+    run_steps(first);
+    fault_met("the NEXT entry");
+    release_lock(first, key_for(id));
+    run_steps(second);
+    release_lock(second, key_for(id));
+    expect_status(spare, 8'h04);
+
+    // Lock word read by an acquire, a tail bit of a free lock inverted
+    id = random_below(LOCK_IDS);
+    arm_lock_fault(id, 22 + random_below(9));
+    acquire_alone(owner, key_for(id));
+    fault_met("the lock word of an acquire");
+    claim(first, 16'(random_word()));
+    push_step(first, STEP_ACQUIRE, key_for(id));
+    settle(20);
+    release_lock(owner, key_for(id));
+    run_steps(first);
+    release_lock(first, key_for(id));
+    expect_status(spare, 8'h04);
+
+    // Lock word read by a release, its parity bit inverted
+    id = random_below(LOCK_IDS);
+    acquire_lock(owner, key_for(id));
+    arm_lock_fault(id, 31);
+    release_lock(owner, key_for(id));
+    settle(30);
+    fault_met("the lock word of a release");
+    acquire_alone(second, key_for(id));
+    release_lock(second, key_for(id));
+    expect_status(spare, 8'h04);
+
+    $display("SUMMARY parity faults: %0d injected, each read back from error status bit 2 and cleared",
+             tsu_fault_pkg::faults_injected - injected);
+    if (tsu_fault_pkg::faults_injected - injected != 3)
+      fail("parity faults: expected three faults injected");
   endtask
 
   //--------------------------------------------------------------------------

@@ -21,6 +21,18 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef TSU_FAULT_INJECTION
+  // Fault injection
+  // A bench that defines TSU_FAULT_INJECTION compiles tsu_fault_pkg, which
+  // picks the memory by its instance path, so the RTL and the flattened
+  // netlists are matched alike. The chosen read inverts one stored bit, and
+  // the read itself returns the inverted row.
+  string instance_path;
+  reg [63:0] fault_mask;
+
+  initial instance_path = $sformatf("%m");
+`endif
+
   // A read that meets a write to the same row on one edge returns unknown
   // data, since the macro does not define it. The pipeline never uses it.
   always @(posedge rclk) begin
@@ -28,7 +40,16 @@ module fakeregfile_128x64 (
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= {64{1'bx}};
       end else begin
+`ifdef TSU_FAULT_INJECTION
+        fault_mask = 64'd0;
+        if (tsu_fault_pkg::strikes(instance_path, int'(raddr_in))) begin
+          fault_mask[tsu_fault_pkg::fault_bit] = 1'b1;
+          memory[raddr_in] <= memory[raddr_in] ^ fault_mask;
+        end
+        rdata_out <= memory[raddr_in] ^ fault_mask;
+`else
         rdata_out <= memory[raddr_in];
+`endif
       end
     end
   end
