@@ -13,6 +13,13 @@ EQUIV = eqcheck
 PNR_HOOK_FILES = tools/hooks/aim.tcl tools/hooks/views.tcl
 PNR_HOOKS = STAGE_HOOK=tools/hooks/aim.tcl VIEW_HOOK=tools/hooks/views.tcl
 
+# From the clock tree on, the top's stages aim at sign-off as it times the top: by the tables on
+# one extraction, with no crosstalk and with port budgets that stay put. The full aim read the
+# early edges of a port path 33 ps faster than sign-off at the fast corner, and hold repair
+# padded for it.
+PNR_TOP_AIM_FILES = tools/hooks/top_aim.tcl
+PNR_TOP_AIM = STAGE_HOOK=tools/hooks/top_aim.tcl
+
 # The clock tree stage adds the tree builder's own bounds on skew and slew.
 PNR_TREE_HOOK_FILES = tools/hooks/tree.tcl
 PNR_TREE_HOOKS = TREE_HOOK=tools/hooks/tree.tcl
