@@ -7,7 +7,7 @@ TOP_LIBS = $(SLOW_LIBS) $(TOP_BANK_SLOW_LIB)
 TOP_FAST_LIBS = $(FAST_LIBS) $(TOP_BANK_FAST_LIB)
 TOP_LEFS = $(CELL_LEFS) $(TOP_BANK_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-trim top-final top-gds
 
 # A stage is redone when the content of its inputs or the value of its settings changes.
 define top_stamp
@@ -21,7 +21,7 @@ endef
 top_layout_env = FLOW_FREE_TEST_CONTROLS=1 PLATFORM_DIR=$(PLATFORM_DIR) SCRIPTS_DIR=flow/scripts \
   SLOW_LIBS="$(TOP_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_LEFS)" \
   DESIGN=$(TOP_DESIGN) DONT_USE="$(LAYOUT_DONT_USE)" STAGE_SDC=$(TOP_SDC_FUNC) STAGE_IN=$(STAGE_INPUT) \
-  STAGE_OUT=$(@D) $(PNR_HOOKS) $(PNR_TREE_HOOKS) $(PNR_ECO_HOOKS) $(foreach name,$(STAGE_SETTINGS),$(name)='$(TOP_$(name))')
+  STAGE_OUT=$(@D) $(PNR_HOOKS) $(STAGE_AIM) $(PNR_TREE_HOOKS) $(PNR_ECO_HOOKS) $(foreach name,$(STAGE_SETTINGS),$(name)='$(TOP_$(name))')
 
 top_layout_inputs = flow/scripts/open.tcl flow/kit.mk $(TOP_SDC_FUNC) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_LEF) \
   $(PNR_HOOK_FILES)
@@ -127,7 +127,9 @@ top-place: $(TOP_BUILD)/place/$(TOP_DESIGN).odb
 
 # Clock tree: trunk, register tree and delay buffers, then repair at both corners
 top_corner_inputs = $(top_layout_inputs) flow/scripts/open_corners.tcl flow/scripts/report.tcl \
-  flow/scripts/top_clock.tcl flow/scripts/top_report.tcl $(TOP_BANK_FAST_LIB)
+  flow/scripts/top_clock.tcl flow/scripts/top_report.tcl $(TOP_BANK_FAST_LIB) $(PNR_TOP_AIM_FILES)
+top_corner_stages = cts route eco trim final
+$(foreach stage,$(top_corner_stages),$(TOP_BUILD)/$(stage)/%): private STAGE_AIM = $(PNR_TOP_AIM)
 top_clock_settings = CLOCK_PORT BANK_CELL MEMORY_CELL CLOCK_WIRE_LAYER CTS_MAX_SLEW
 
 $(TOP_BUILD)/cts/%: private STAGE_SETTINGS = $(top_clock_settings) TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS \
@@ -174,10 +176,28 @@ $(TOP_BUILD)/eco/$(TOP_DESIGN).odb: $(TOP_BUILD)/eco/inputs.sha
 
 top-eco: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
 
+# Hold cells that the extracted timing shows to be surplus come out or get quicker, and the
+# result is timed in the shift mode too.
+$(TOP_BUILD)/trim/%: private STAGE_SETTINGS = $(top_clock_settings) ROUTE_LAYERS ROUTE_CLOCK_LAYERS \
+  ROUTE_ADJUSTMENT TRIM_BATCHES TRIM_HOLD_MARGIN
+$(TOP_BUILD)/trim/%: private STAGE_INPUT = $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
+$(TOP_BUILD)/trim/inputs.sha: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb flow/scripts/top_trim.tcl \
+  flow/scripts/top_shift_check.tcl $(TOP_SDC_SHIFT) $(top_corner_inputs) FORCE
+	$(top_stamp)
+
+$(TOP_BUILD)/trim/$(TOP_DESIGN).odb: $(TOP_BUILD)/trim/inputs.sha
+	$(call run_top_layout,top_trim)
+	$(top_layout_env) STAGE_IN=$@ STAGE_SDC=$(TOP_SDC_SHIFT) $(PNR) -log $(@D)/top_shift_check.log \
+	  flow/scripts/top_shift_check.tcl > /dev/null || { tail -20 $(@D)/top_shift_check.log; rm -f $@; exit 1; }
+	@grep -h '^trim:' $(@D)/top_trim.log $(@D)/top_shift_check.log | tail -9
+	@cat $(@D)/summary.txt
+
+top-trim: $(TOP_BUILD)/trim/$(TOP_DESIGN).odb
+
 # Fill, final checks, the final database, DEF and netlist, then extraction and the final reports
 $(TOP_BUILD)/final/%: private STAGE_SETTINGS = $(top_clock_settings) FILL_CELLS
-$(TOP_BUILD)/final/%: private STAGE_INPUT = $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
-$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb flow/scripts/top_finish.tcl $(top_corner_inputs) FORCE
+$(TOP_BUILD)/final/%: private STAGE_INPUT = $(TOP_BUILD)/trim/$(TOP_DESIGN).odb
+$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/trim/$(TOP_DESIGN).odb flow/scripts/top_finish.tcl $(top_corner_inputs) FORCE
 	$(top_stamp)
 
 $(TOP_BUILD)/final/$(TOP_DESIGN).odb: $(TOP_BUILD)/final/inputs.sha
