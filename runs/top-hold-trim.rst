@@ -260,6 +260,34 @@ left there did not fit the trim's margin.
      - 13
      - 19
 
+Release 1.1
+-----------
+
+Release 1.1 runs the trim with 5 ps in hand at the ECO stage and the trim,
+on the bank with the 50 ps input budget (Hold budget of the bank's inputs).
+The flow's own reports of that build:
+
+.. table:: The top's stages in release 1.1, flow's reading
+
+   ========  ======  ==========  ================  ===============
+   Stage     Cells   Hold cells  Setup, slow (ps)  Hold, fast (ps)
+   ========  ======  ==========  ================  ===============
+   cts       80,217  5,685       +89.2             +4.6
+   route     81,193  6,661       +95.6             +5.5
+   eco       82,152  7,620       +99.7             +8.9
+   trim      78,609  4,077       +131.4            +5.0
+   ========  ======  ==========  ================  ===============
+
+The ECO stage added 959 hold cells on extracted wires, and the trim then
+took 3,543 out and made 1,323 quicker, undid 61 changes and added none.
+That gave back 31.7 ps of setup at the slow corner in the flow's reading
+(+99.7 to +131.4 ps). The shift mode read hold +9.1 ps (slow) and +5.0 ps
+(fast) after it. Before the release run, ``signoff run --only
+slack,electrical`` on our build of the same commit, whose final DEF has the
+same checksum, passed with setup +139.1 ps and hold +2.4 ps, the hold on an
+engine input (``eng_req_data[780]`` to ``g_engine[8].u_port.request[12]``),
+2.6 ps under the flow's reading of the worst end.
+
 What stays open
 ---------------
 
