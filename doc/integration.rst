@@ -78,22 +78,22 @@ grid with coarser rows, or rows that miss a band, gives a larger drop.
    Level  Limit  Last figure
    =====  =====  ==============================================================
    bank   1.0%   0.47%, whole run of the bank
-   top    1.5%   cells 0.77% and register files 1.38% (``make ir-cells``)
-   top    1.5%   banks' nodes 2.83% (open, see below)
+   top    1.5%   cells 0.89% and register files 1.38% (``make ir-cells``)
+   top    1.5%   banks' nodes 2.82% (open, see below)
    =====  =====  ==============================================================
 
-These figures come from the bank's whole sign-off run and the top's run
-``--only gatesim,power,ir`` on the same reference build of the released
-layout. Inside a bank the two levels add. By the sign-off figures that is
-2.83% at the top's worst bank node (bank 1, VSS) and 0.47% in the bank,
-3.30% against the budget of 2.5%, and 3.09% on VDD. The top's share there
+These figures come from both levels' whole sign-off runs of release 1.1
+and ``make ir-cells`` on the same build. Inside a bank the two levels add.
+By the sign-off figures that is 2.82% at the top's worst bank node (bank 1,
+VSS) and 0.47% in the bank, 3.29% against the budget of 2.5%, and 3.08% on
+VDD. The top's share there
 is the drop solver's reading of each bank's whole current brought in at
 one node on the bank's centre line, which crowds it into the few M7
 straps next to that line. With M6 near zero resistance (the bank's pins
 and the top's own M6 straps), which spreads the current over the bank's
-width as the bank itself does, the same node reads 1.3 mV (0.19%), and
-the sum is 0.66% (Top static drop and the power grid, section The released grid). That is an estimate and
-not a sign-off figure, so the top's row stays open. The register files
+width as the bank itself does, the same node read 1.3 mV (0.19%) on the
+release 1.0 layout, and the sum 0.66% (Top static drop and the power grid,
+section The released grid). That is an estimate and not a sign-off figure, so the top's row stays open. The register files
 and standard cells of the top take no drop from a bank, and their figures
 stand against the top's 1.5% alone.
 
@@ -117,26 +117,26 @@ these arrivals, midway between early and late:
    ======  ==============  ======  ==========================
    Corner  Insertion, ps   Skew    Top's timing view, ps
    ======  ==============  ======  ==========================
-   slow    417.5 to 479.6  62.1    407.6 to 477.9
-   fast    254.3 to 293.5  39.2    249.1 to 295.3
+   slow    407.3 to 466.3  59.1    395.6 to 464.8
+   fast    244.0 to 285.1  41.1    237.8 to 286.9
    ======  ==============  ======  ==========================
 
-The first two columns are those of ``make flat-timing`` on the release
-build. The last column is the clock tree path that the top's own Liberty
+The first two columns are those of ``make flat-timing`` on the build of
+release 1.1. The last column is the clock tree path that the top's own Liberty
 views of the same build carry (``make views``; the rise arcs of
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
 slew). With the 5% derates applied the other way round to the earliest and
-the latest flat arrival (479.6 x 1.05 - 417.5 x 0.95), the slow-corner
-spread is 107.0 ps, within the 120 ps.
+the latest flat arrival (466.3 x 1.05 - 407.3 x 0.95), the slow-corner
+spread is 102.7 ps, within the 120 ps.
 
 The insertion at each engine's port registers, least, greatest and mean
 at both corners, and the step between neighbouring engines are tabled in
 Clock insertion at the engine ports. At the slow corner the registers at
-the engines' pins have means between 439.6 and 461.6 ps, the largest step
-between neighbours is 14.4 ps and the largest spread over a neighbouring
-pair is 29.9 ps. These arrivals matter to the engines because the port
-budgets count from the mean arrival over the top's own registers (447.8 ps
-slow, 272.8 ps fast).
+the engines' pins have means between 434.1 and 454.6 ps, the largest step
+between neighbours is 8.4 ps and the largest spread over a neighbouring
+pair is 29.8 ps. These arrivals matter to the engines because the port
+budgets count from the mean arrival over the top's own registers (440.8 ps
+slow, 268.1 ps fast).
 
 Reset
 -----
@@ -335,10 +335,10 @@ Open items
 ----------
 
 The sign-off open items list (``signoff/pending``) holds what is open, with
-its figures. For release 1.0 (``doc/release.rst``) it names two items. The
-top's static drop reads 2.62% on VDD and 2.83% on VSS at the banks' own
+its figures. For release 1.1 (``doc/release.rst``) it names two items. The
+top's static drop reads 2.61% on VDD and 2.82% on VSS at the banks' own
 nodes, where the drop check brings each bank's whole current in at the
-bank's centre line, while the top's standard cells read at most 0.77% and
-the register files 9.7 mV (1.39%). The routed bank stands at 65.4%
+bank's centre line, while the top's standard cells read at most 0.89% and
+the register files 9.7 mV (1.38%). The routed bank stands at 64.2%
 utilization against the planned 62%. To these the views add that no check
 compares the top's Liberty views with flat timing, or its LEF with its GDS.

@@ -1,18 +1,138 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Arugula-TSU rests on commit 1734635. Its sign-off run was
+made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with
+an empty build folder, as for release 1.0. The figures of both runs are in
+``runs/signoff.csv`` and the runs' lines in ``runs/excerpts/``. Later
+commits change only documents, records and the layout pictures, which were
+drawn from the same layouts. The RTL under ``rtl/`` is the same as in
+release 1.0; only the register file's simulation model changed.
+
+What changed
+~~~~~~~~~~~~
+
+* Parity errors are now exercised. The register file's simulation model
+  inverts one stored bit at a chosen read when a bench arms it from a
+  package of the bench (``tb/tsu_fault_pkg.sv``). The ``errors`` runs of
+  both benches read a faulty NEXT entry on a handoff and faulty lock words
+  on an acquire and a release, and check ``err_parity`` at the bank and
+  error status bit 2 and its clear at the top. The two mutants that
+  survived for want of such a run, 104 in the bank and 6 at the top, are
+  now caught (Mutant survivors at both levels; Parity error injection).
+  The interface states what an operation that meets the error does.
+* Bank inputs change no earlier than 50 ps after the mean clock arrival,
+  derived from the top's arrivals at the bank pins (Arugula-TSU
+  specification, section Port budgets). The bank's input ports went from
+  777 hold cells to 31.
+* The top's stages from the clock tree on aim their timing at sign-off's
+  reading of the top, hold repair no longer pads ends that already meet
+  hold, and a new stage takes surplus hold cells out of the routed top on
+  extracted timing (Top hold trim).
+* ``make ir-cells`` judges the register files' supply pins as well as the
+  standard cells', and the drop at the banks' nodes is split by layer on
+  the released grid (Top static drop and the power grid, section The
+  released grid).
+* The layout pictures leave out the supply nets, and CI checks the
+  installed tools through ``make tools-check``.
+
+.. table:: Release 1.0 and 1.1
+
+   ===========================================  ============  ============
+   Figure                                       Release 1.0   Release 1.1
+   ===========================================  ============  ============
+   bank setup slack, slow (sign-off)            +117.7 ps     +132.0 ps
+   bank hold slack, fast (sign-off)             +10.7 ps      +7.7 ps
+   bank hold cells                              2,132         1,351
+   bank cells, routed                           17,082        16,191
+   bank utilization, routed                     65.4%         64.2%
+   bank static drop                             0.47%         0.47%
+   top setup slack, slow (sign-off)             +99.3 ps      +139.1 ps
+   top hold slack, fast (sign-off)              +9.1 ps       +2.4 ps
+   top hold cells                               13,942        4,077
+   top cells, routed                            89,113        78,609
+   chip cells, top and eight banks              225,769       208,137
+   flat setup slack, slow                       +97.6 ps      +123.5 ps
+   flat hold slack, fast                        +8.2 ps       +5.0 ps
+   clock insertion, slow                        479.6 ps      466.3 ps
+   clock skew, slow                             62.1 ps       59.1 ps
+   top power, workload                          619.8 mW      615.3 mW
+   mutants caught, bank                         30 and 19     30 and 20
+   mutants caught, top                          28 and 19     29 and 19
+   top static drop at the banks' nodes          2.62%, 2.83%  2.61%, 2.82%
+   top's whole sign-off run                     164 min       133 min
+   ===========================================  ============  ============
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The bank, ``tsu_bank``, gives SIGNOFF PASS in the whole run (28 checks
+passed, the rest not applicable), and again in ``signoff run
+signoff/tsu_bank.toml --release`` on the same build with its own
+``--out`` (29 checks). Setup slack is +132.0 ps at the slow corner, hold
+slack +7.7 ps at the fast corner, and the static drop 0.47% against its
+1.0%. Its mutant check caught 30 of 30 and 20 of 20.
+
+The top, ``tsu_top``, is not signed off. Its whole run gives SIGNOFF OPEN:
+28 checks passed, among them slack, drc, lvs, routing, gatesim, power,
+mutants (29 of 30 and 19 of 20), coverage and the timing audits behind
+clocks, constrained, sdc and exceptions, and ir is open on its pending
+row. Setup slack is +139.1 ps at the slow corner and hold slack +2.4 ps at
+the fast corner, on an engine input; the workload draws 615.3 mW and gives
+7,660.8 lock operations and 1,000 releases per 1,000 cycles. The top's run
+took 133 minutes at ``-j 8``, 130 of them until the two single-core timing
+audits ended, and the whole ``make signoff`` 2 hours 29 minutes. No
+``--release`` run was made at the top, since an item is open there.
+
+The project's own checks all pass on the same build, each beside a
+self-test that fails on a bad input: flat timing 20 of 20 (setup +123.5 ps,
+hold +5.0 ps, insertion 466.3 ps, skew 59.1 ps), SLVT 0.7% and 2.3%, every
+scan chain shifted, reset from an unknown state, the static drop at the
+top's standard cells (6.2 and 5.2 mV) and register files (9.7 and 7.9 mV,
+1.38% and 1.13%), the pin order, the GDS merge, and the latency and
+hot-lock runs on the RTL and the final netlists (0 of 31 rows missed).
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Top static drop (sign-off's ``ir``)
+     - 2.61% on VDD and 2.82% on VSS (18.3 and 19.8 mV) at the banks' nodes, against 1.5%
+     - The drop check takes a bank's whole current in at one node at the
+       bank's centre line, where it crowds through the bank's M6 pins into
+       the nearest M7 straps. With M6 near zero resistance the nodes read
+       1.2 and 1.3 mV. Every other supply pin is within 1.5%
+       (``make ir-cells``). The sum with the bank's own 0.47% is 3.30% by
+       the sign-off figures against the 2.5% budget (``runs/top-ir-grid.rst``,
+       ``doc/integration.rst``).
+   * - Bank utilization after routing
+     - 64.2% against 62% (61.8% placed)
+     - 1,351 hold cells remain, on paths between registers, the register
+       files' inputs and scan links (``runs/bank-hold-budget.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Arugula-TSU rests on commit 36a3453. Its sign-off run was
 made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with
 an empty build folder: the bank's flow to GDS and its whole sign-off, the
 top's flow to GDS and its whole sign-off, then the project's own checks and
 the views. The figures of both runs are in ``runs/signoff.csv`` and the
-runs' lines in ``runs/excerpts/``. Later commits change only documents and
-records. The layouts of this run are the same, file for file, as those of
+runs' lines in ``runs/excerpts/`` as of commit d633b5a, whose changes after
+36a3453 are documents and records only. Release 1.1 renewed both. The layouts of this run are the same, file for file, as those of
 commit bbaccd2 (the final DEF of the top has the same checksum), whose
 sources, flow and configuration 36a3453 keeps.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The bank, ``tsu_bank``, gives SIGNOFF PASS in the whole run (28
 checks passed, the rest not applicable), and again in
@@ -33,7 +153,7 @@ No ``--release`` run was made at the top, since an item is open there.
 The project's own checks (flat timing over both levels in both modes and corners, floorplan and scan, SLVT share, scan shift through every chain, reset from an unknown state, the standard cells' static drop, the pin order, the GDS merge, and the latency and hot-lock runs on the RTL and the final netlists) all pass on the same build, each beside a self-test that fails on a bad input.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +175,7 @@ Open items
        (``runs/hold-classes.rst``).
 
 Views
------
+~~~~~
 
 ``make views`` builds the hand-off views of both levels from the final
 databases into ``build/views/``: GDS (the top merged with the bank's GDS,
@@ -68,7 +188,7 @@ registers through both levels (``doc/insertion.rst``). How chip integration
 uses them is in ``doc/integration.rst``.
 
 Tools
------
+~~~~~
 
 The sign-off command is ``signoff`` 1.6d. The versions of the team's
 synthesis, layout, simulation and equivalence tools, and which step each

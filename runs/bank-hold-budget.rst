@@ -95,3 +95,51 @@ views asked no more of them.
 The routed bank stays above the 62% plan at 64.2% in the trial. What is
 left are the hold cells of other registers, the memories' inputs and the
 scan links, about 1,300 cells.
+
+Release 1.1
+-----------
+
+Release 1.1 builds the bank with this budget and the top with the hold
+trim (Top hold trim). Its layouts are the same, file for file, as those of
+our build of commit 1734635 (both final DEFs have the same checksums), on
+which these counts were made: ``make hold-classes`` at the fast corner,
+the top's sessions with the top's own timing hook as in Top hold trim.
+The release 1.0 figures are from its sources rebuilt at commit d633b5a,
+which gave release 1.0's 17,082 and 89,113 cells, with the same sessions.
+
+.. table:: Hold cells by class at the fast corner, release 1.0 and 1.1
+
+   ======================  ===========  ==========  ==========  =========
+   Class                   Bank 1.0     Bank 1.1    Top 1.0     Top 1.1
+   ======================  ===========  ==========  ==========  =========
+   memory pins             280          296         258         0
+   bank pins               --           --          0           0
+   output ports            0            4           5           1
+   scan inputs             212          264         2,399       704
+   input ports             777          31          6,010       2,978
+   engine port internal    --           --          386         0
+   gated and free          0            2           1,327       17
+   other registers         863          754         3,557       377
+   total                   2,132        1,351       13,942      4,077
+   ======================  ===========  ==========  ==========  =========
+
+.. table:: Both levels, release 1.0 and 1.1
+
+   ===================================  ===========  ===========
+   Figure                               Release 1.0  Release 1.1
+   ===================================  ===========  ===========
+   bank cells                           17,082       16,191
+   bank utilization, routed             65.4%        64.2%
+   top cells                            89,113       78,609
+   chip cells, top and eight banks      225,769      208,137
+   top power, workload                  619.8 mW     615.3 mW
+   top's whole sign-off run             164 min      133 min
+   ===================================  ===========  ===========
+
+The top needed no hold cell on its paths into the banks in the 1.1 build.
+Flat timing over both levels passed 20 of 20 there, with hold +5.0 ps at the
+fast corner in both modes, and the top's sign-off slack check through the
+bank's views read hold +2.4 ps, on an engine input (``eng_req_data[780]``
+to ``g_engine[8].u_port.request[12]``). 126 bank pins arrived before 50 ps
+and 231 before 58 ps, the earliest the resets of banks 4 and 6 at 16.5 ps;
+their paths inside the bank absorb it.

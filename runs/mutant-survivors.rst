@@ -156,6 +156,8 @@ Figures
    top    ``--only mutants`` before                    28 of 30     18 of 20     6, 7, 91, 99
    top    ``--only mutants`` after backpressure        28 of 30     19 of 20     6, 7, 99
    top    ``--only mutants`` after error injection     29 of 30     19 of 20     7, 99
+   bank   whole sign-off (release-1.1-bank)            30 of 30     20 of 20     none
+   top    whole sign-off (release-1.1-top)             29 of 30     19 of 20     7, 99
    =====  ===========================================  ===========  ===========  =====================
 
 The runs after error injection were made with
@@ -167,7 +169,9 @@ the benches' own runs took 3.2 s and 18.8 s of simulation against 40 s.
 Not run
 -------
 
-The whole sign-off of either level was not run with the changed benches.
-The gate-level and coverage runs after error injection are given in the
+The release 1.1 run made the whole sign-off of both levels with the
+changed benches, and its mutant checks gave the last two rows above: mutant
+104 failed the bank's ``errors`` run and mutant 6 the top's
+(``test=errors,seed=1``). The gate-level and coverage runs after error injection are given in the
 record Parity error injection. Of the project's four-state runs only the
 changed backpressure run was made.

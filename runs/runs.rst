@@ -190,6 +190,69 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 84,563 (73.3%)
+   * - bank-budget-30
+     - tsu_bank
+     - GDS
+     - +50.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - not recorded (65.1%)
+   * - bank-budget-50
+     - tsu_bank
+     - GDS
+     - +55.9
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 5,266 (64.2%)
+   * - bank-budget-70
+     - tsu_bank
+     - GDS
+     - not recorded
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - not recorded (65.0%)
+   * - top-budget-50
+     - tsu_top
+     - GDS, sign-off slack
+     - +84.7 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 84,873 (73.6%)
+   * - top-hold-trim
+     - tsu_top
+     - GDS, sign-off slack
+     - +77.2 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 82,764
+   * - release-1.1-bank
+     - tsu_bank
+     - whole sign-off, SIGNOFF PASS, and --release
+     - +132.0 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 5,266 (64.2%)
+   * - release-1.1-top
+     - tsu_top
+     - whole sign-off, SIGNOFF OPEN (ir)
+     - +139.1 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0
+     - 82,801 (71.8%)
 
 Records
 -------
@@ -399,3 +462,48 @@ release-1.0-bank, release-1.0-top
   checks and the views passed on the same build with the figures of
   release-top above.
 
+
+bank-budget-30, bank-budget-50, bank-budget-70, top-budget-50
+  The bank's inputs were budgeted with a minimum delay of 0, and its input
+  ports carried 777 of its 2,132 hold cells. Flat timing of the release 1.0
+  layout put the top's earliest data at the bank pins 13.6 to 209 ps after
+  the bank's mean clock arrival, 52.1 ps or later for 90% of them. Bank
+  builds with 30, 50 and 70 ps gave 2,081, 1,351 and 1,555 hold cells, and
+  50 ps went into the bank's SDCs. The top built on that bank added 142 hold
+  cells on its paths into the banks, passed sign-off's slack check (setup
+  +84.7 ps, hold +11.1 ps) and flat timing (hold +7.9 ps). The record is
+  Hold budget of the bank's inputs.
+
+top-hold-trim
+  The top's hold repair padded paths that sign-off reads with tens of
+  picoseconds to spare: the timing hook shared with the bank modelled
+  crosstalk and quick early edges that sign-off's table-based timing on one
+  extraction does not. The top's stages from the clock tree on now use a
+  hook of their own, hold repair no longer pads ends that already meet hold,
+  and a new stage takes surplus hold cells out on extracted timing. On
+  release 1.0's bank the top went from 13,942 to 4,053 hold cells and from
+  89,113 to 78,009 cells, with sign-off setup +77.2 ps and hold +1.3 ps at 3
+  ps in hand; the flow keeps 5 ps since. The record is Top hold trim.
+
+release-1.1-bank, release-1.1-top
+  ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+  1734635 with an empty build folder: the bank inputs' 50 ps budget, the
+  top's own timing hook and hold trim, and the error-injection runs. Its
+  layouts are the same as those of our build of the same commit, on which
+  the top's slack check and flat timing had passed before the run. The bank
+  gave SIGNOFF PASS (28 checks) and SIGNOFF PASS (29) under ``--release``
+  with its own ``--out``: setup +132.0 ps, hold +7.7 ps, drop 0.47%,
+  mutants 30 of 30 and 20 of 20. The top gave SIGNOFF OPEN, 28 checks
+  passed and ir open on its tool row at 2.61% and 2.82%: setup +139.1 ps,
+  hold +2.4 ps, 615.3 mW, mutants 29 of 30 and 19 of 20 (6 caught, 7 and 99
+  survive), 7,660.8 lock operations and 1,000 releases per 1,000 cycles.
+  The top's run took 133 minutes (164 for release 1.0), and the whole run
+  2 hours 29 minutes. Hold cells: bank 2,132 to 1,351, top 13,942 to 4,077;
+  cells: bank 17,082 to 16,191, top 89,113 to 78,609, the chip 225,769 to
+  208,137. The own checks and views passed on the same build: flat timing
+  20 of 20 (+123.5 ps, +5.0 ps, insertion 466.3 ps, skew 59.1 ps), SLVT
+  0.7% and 2.3%, every scan chain shifted, reset-x, ir-cells (register
+  files 9.7 and 7.9 mV, cells 6.2 and 5.2 mV), pin order, GDS merge 7 of 7,
+  results 0 of 31 rows missed on the RTL and the final netlists. CI on a
+  clean clone of the same commit, beside this run, passed 28 steps in
+  1,423 s. The lines are in ``runs/excerpts/``.
