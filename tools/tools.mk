@@ -8,17 +8,17 @@ PNR = laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 SIM = poppy
 EQUIV = eqcheck
 
-# Every layout stage aims its timing, repair and reports at sign-off. The views are written
-# without that aim, from the libraries' tables alone.
-PNR_HOOK_FILES = tools/hooks/aim.tcl tools/hooks/views.tcl
-PNR_HOOKS = STAGE_HOOK=tools/hooks/aim.tcl VIEW_HOOK=tools/hooks/views.tcl
+# Every layout stage aims its timing, repair and reports at sign-off. The timing views are written
+# under the tables' aim of the later stages below.
+PNR_HOOK_FILES = tools/hooks/aim.tcl tools/hooks/table_aim.tcl
+PNR_HOOKS = STAGE_HOOK=tools/hooks/aim.tcl VIEW_HOOK=tools/hooks/table_aim.tcl
 
-# From the clock tree on, the top's stages aim at sign-off as it times the top: by the tables on
-# one extraction, with no crosstalk and with port budgets that stay put. The full aim read the
-# early edges of a port path 33 ps faster than sign-off at the fast corner, and hold repair
-# padded for it.
-PNR_TOP_AIM_FILES = tools/hooks/top_aim.tcl
-PNR_TOP_AIM = STAGE_HOOK=tools/hooks/top_aim.tcl
+# The bank's stages from placement on and the top's from the clock tree on aim at sign-off as it
+# times a level: by the tables on one extraction, with no crosstalk and with port budgets that
+# stay put. The full aim read the early edges of a port path 33 ps faster than sign-off at the
+# fast corner, and hold repair padded for it.
+PNR_TABLE_AIM_FILES = tools/hooks/table_aim.tcl
+PNR_TABLE_AIM = STAGE_HOOK=tools/hooks/table_aim.tcl
 
 # The clock tree stage adds the tree builder's own bounds on skew and slew.
 PNR_TREE_HOOK_FILES = tools/hooks/tree.tcl
