@@ -2,6 +2,7 @@
 
 BANK_TOP := tsu_bank
 BANK_SDC_FUNC := flow/sdc/tsu_bank_func.sdc
+BANK_SDC_SHIFT := flow/sdc/tsu_bank_shift.sdc
 
 # Synthesis
 BANK_SYNTH_SOURCES ?= $(sort $(wildcard rtl/tsu_*.v))
@@ -60,22 +61,29 @@ BANK_SETUP_MARGIN := 0
 
 # Clock tree on M5, whose wires have 19 ohm/um where the platform's estimate takes 51. The
 # bank's share of the insertion is about 250 ps, and the top's skew limit of 120 ps covers
-# both levels, so the tree is held to a small skew of its own. Clock-pin slew is aimed below
-# sign-off's 60 ps at the typical corner while the tree is built at the slow one. Each memory's
+# both levels, so the tree is held to a small skew of its own. The tree is built at the slow
+# corner for a clock-pin slew of 60 ps, which sign-off reads as about 42 ps at the typical corner
+# against its limit of 60 ps. An aim of 50 ps took 13 um2 more of clock buffers. Each memory's
 # clock buffer is fed from the second level above a free leaf buffer, since the memories have
-# no clock gate ahead of them and most flops do.
+# no clock gate ahead of them and most flops do, and then moves up the tree towards the lead
+# (ps) ahead of the registers' mean, since every memory input asks 50 ps of hold.
 BANK_CLOCK_WIRE_LAYER := M5
 BANK_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 BANK_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 BANK_CTS_MAX_SKEW := 30
-BANK_CTS_MAX_SLEW := 50
+BANK_CTS_MAX_SLEW := 60
 BANK_CTS_MEMORY_FEED_LEVEL := 2
+BANK_CTS_MEMORY_LEAD := 20
 
-# Hold is repaired to zero, because under the sign-off aim the slack already holds what
-# switching neighbours take. Inputs may change at the mean clock arrival and the memories ask
-# 50 ps of hold, so hold repair adds about 2,100 cells, with the scan links kept within clock
-# leaves. The cap stays well above that.
-BANK_HOLD_MARGIN := 0
+# Each clock gate drives about 33 flops, and the tree builder sized most of them to the
+# double-width DC gates, 0.70 um2 each against 0.32 for ICGx5. These came to 130 um2, 1.6% of
+# the core. Without them, a smaller gate and a buffer behind it take about half that.
+BANK_CLOCK_GATE_DONT_USE := ICG*DC_ASAP7*
+
+# Hold repair pads ends that meet hold by little unless the margin is just under zero. The
+# memories ask 50 ps of hold and inputs may change 50 ps after the mean clock arrival. The cap
+# stays well above what the repair adds.
+BANK_HOLD_MARGIN := -0.01
 BANK_HOLD_BUFFER_PCT := 60
 
 # Routing. Signals use M2 to M6 and M1 only inside the cells' pins, clocks M4 to M6. The
@@ -86,6 +94,12 @@ BANK_ROUTE_ADJUSTMENT := 0.25
 BANK_MACRO_PIN_KEEPOUT_LAYER := M5
 BANK_MACRO_PIN_KEEPOUT_INNER := 0.076
 BANK_MACRO_PIN_KEEPOUT_OUTER := 0.01
+
+# Hold trim on the routed bank. A hold cell comes out, or makes way for a quicker delay cell,
+# where its extracted hold slack at both corners pays for the delay it takes with it and leaves
+# the margin (ps).
+BANK_TRIM_BATCHES := 3
+BANK_TRIM_HOLD_MARGIN := 5
 
 # Finish. Only the plain fillers of both Vt, whose metal is the rails alone, go in after
 # routing.

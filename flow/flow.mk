@@ -6,7 +6,7 @@ include flow/bank.mk
 
 BANK_BUILD ?= build/tsu_bank
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-gds bank-abstract bank FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-trim bank-final bank-gds bank-abstract bank FORCE
 FORCE:
 
 # A stage is redone when the content of its inputs or the value of its settings changes, not
@@ -22,13 +22,13 @@ endef
 # and their own settings.
 bank_layout_env = FLOW_FREE_TEST_CONTROLS=1 PLATFORM_DIR=$(PLATFORM_DIR) SCRIPTS_DIR=flow/scripts \
   SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-  DONT_USE="$(LAYOUT_DONT_USE)" DESIGN=$(BANK_TOP) STAGE_SDC=$(BANK_SDC_FUNC) STAGE_IN=$(STAGE_INPUT) \
-  STAGE_OUT=$(@D) $(PNR_HOOKS) $(PNR_TREE_HOOKS) \
+  DONT_USE="$(LAYOUT_DONT_USE) $(BANK_CLOCK_GATE_DONT_USE)" DESIGN=$(BANK_TOP) STAGE_SDC=$(BANK_SDC_FUNC) STAGE_IN=$(STAGE_INPUT) \
+  STAGE_OUT=$(@D) $(PNR_HOOKS) $(STAGE_AIM) $(PNR_TREE_HOOKS) \
   SLVT_MAX_PCT=$(SYNTH_SLVT_MAX_PCT) \
   $(foreach name,$(filter BANK_%,$(STAGE_SETTINGS)),$(name:BANK_%=%)='$($(name))')
 
 bank_layout_inputs = flow/scripts/open.tcl $(BANK_SDC_FUNC) $(PNR_HOOK_FILES)
-bank_layout_settings = SLOW_LIBS LAYOUT_DONT_USE TECH_LEF CELL_LEFS
+bank_layout_settings = SLOW_LIBS LAYOUT_DONT_USE BANK_CLOCK_GATE_DONT_USE TECH_LEF CELL_LEFS
 
 define run_layout
 	@echo "layout: $(1) into $(@D)"
@@ -148,7 +148,7 @@ $(BANK_BUILD)/stitch/stitch.odb: $(BANK_BUILD)/stitch/inputs.sha
 $(BANK_BUILD)/place/%: private STAGE_SETTINGS = $(bank_layout_settings) BANK_PORT_BUFFER BANK_SETUP_MARGIN \
   SYNTH_SLVT_MAX_PCT
 $(BANK_BUILD)/place/%: private STAGE_INPUT = $(BANK_BUILD)/stitch/stitch.odb
-$(BANK_BUILD)/place/inputs.sha: $(BANK_BUILD)/stitch/stitch.odb flow/scripts/place_detail.tcl \
+$(BANK_BUILD)/place/inputs.sha: $(BANK_BUILD)/stitch/stitch.odb flow/scripts/place_detail.tcl $(PNR_TABLE_AIM_FILES) \
   $(bank_layout_inputs) FORCE
 	$(write_stamp)
 
@@ -159,14 +159,19 @@ $(BANK_BUILD)/place/place.odb: $(BANK_BUILD)/place/inputs.sha
 bank-place: $(BANK_BUILD)/place/place.odb
 
 # Clock tree, and repair at both corners
-bank_corner_inputs = flow/scripts/open_corners.tcl flow/scripts/report.tcl $(BANK_SDC_FUNC) $(PNR_HOOK_FILES)
+bank_corner_inputs = flow/scripts/open_corners.tcl flow/scripts/report.tcl $(BANK_SDC_FUNC) $(PNR_HOOK_FILES) \
+  $(PNR_TABLE_AIM_FILES)
 bank_corner_settings = $(bank_layout_settings) FAST_LIBS BANK_CLOCK_WIRE_LAYER
+bank_corner_stages = place cts route trim final
+$(foreach stage,$(bank_corner_stages),$(BANK_BUILD)/$(stage)/%): private STAGE_AIM = $(PNR_TABLE_AIM)
 
 $(BANK_BUILD)/cts/%: private STAGE_SETTINGS = $(bank_corner_settings) BANK_CLOCK_PORT BANK_MACRO_MASTER \
   BANK_CTS_BUFFERS BANK_CTS_ROOT_BUFFER BANK_CTS_MAX_SKEW BANK_CTS_MAX_SLEW BANK_CTS_MEMORY_FEED_LEVEL \
+  BANK_CTS_MEMORY_LEAD \
   BANK_SETUP_MARGIN BANK_HOLD_MARGIN BANK_HOLD_BUFFER_PCT
 $(BANK_BUILD)/cts/%: private STAGE_INPUT = $(BANK_BUILD)/place/place.odb
 $(BANK_BUILD)/cts/inputs.sha: $(BANK_BUILD)/place/place.odb flow/scripts/cts.tcl flow/scripts/scan_order.tcl \
+  flow/scripts/clock_arrival.tcl \
   $(bank_corner_inputs) \
   $(PNR_TREE_HOOK_FILES) FORCE
 	$(write_stamp)
@@ -191,10 +196,28 @@ $(BANK_BUILD)/route/route.odb: $(BANK_BUILD)/route/inputs.sha
 
 bank-route: $(BANK_BUILD)/route/route.odb
 
+# Hold cells that the extracted timing shows to be surplus come out or get quicker, and the
+# result is timed in the shift mode too.
+$(BANK_BUILD)/trim/%: private STAGE_SETTINGS = $(bank_corner_settings) BANK_ROUTE_LAYERS BANK_ROUTE_CLOCK_LAYERS \
+  BANK_ROUTE_ADJUSTMENT BANK_TRIM_BATCHES BANK_TRIM_HOLD_MARGIN
+$(BANK_BUILD)/trim/%: private STAGE_INPUT = $(BANK_BUILD)/route/route.odb
+$(BANK_BUILD)/trim/inputs.sha: $(BANK_BUILD)/route/route.odb flow/scripts/trim.tcl flow/scripts/shift_check.tcl \
+  $(BANK_SDC_SHIFT) $(bank_corner_inputs) FORCE
+	$(write_stamp)
+
+$(BANK_BUILD)/trim/$(BANK_TOP).odb: $(BANK_BUILD)/trim/inputs.sha
+	$(call run_layout,trim)
+	@$(bank_layout_env) STAGE_IN=$@ STAGE_SDC=$(BANK_SDC_SHIFT) $(PNR) -log $(@D)/shift_check.log \
+	  flow/scripts/shift_check.tcl > /dev/null || { tail -20 $(@D)/shift_check.log; rm -f $@; exit 1; }
+	@grep -h '^trim:' $(@D)/trim.log $(@D)/shift_check.log | tail -9
+	@cat $(@D)/summary.txt
+
+bank-trim: $(BANK_BUILD)/trim/$(BANK_TOP).odb
+
 # Fill, final checks, the final database and DEF, then extraction and the final reports
 $(BANK_BUILD)/final/%: private STAGE_SETTINGS = $(bank_corner_settings) BANK_FILL_CELLS
-$(BANK_BUILD)/final/%: private STAGE_INPUT = $(BANK_BUILD)/route/route.odb
-$(BANK_BUILD)/final/inputs.sha: $(BANK_BUILD)/route/route.odb flow/scripts/finish.tcl $(bank_corner_inputs) FORCE
+$(BANK_BUILD)/final/%: private STAGE_INPUT = $(BANK_BUILD)/trim/$(BANK_TOP).odb
+$(BANK_BUILD)/final/inputs.sha: $(BANK_BUILD)/trim/$(BANK_TOP).odb flow/scripts/finish.tcl $(bank_corner_inputs) FORCE
 	$(write_stamp)
 
 $(BANK_BUILD)/final/final.odb: $(BANK_BUILD)/final/inputs.sha

@@ -127,9 +127,9 @@ top-place: $(TOP_BUILD)/place/$(TOP_DESIGN).odb
 
 # Clock tree: trunk, register tree and delay buffers, then repair at both corners
 top_corner_inputs = $(top_layout_inputs) flow/scripts/open_corners.tcl flow/scripts/report.tcl \
-  flow/scripts/top_clock.tcl flow/scripts/top_report.tcl $(TOP_BANK_FAST_LIB) $(PNR_TOP_AIM_FILES)
+  flow/scripts/top_clock.tcl flow/scripts/clock_arrival.tcl flow/scripts/top_report.tcl $(TOP_BANK_FAST_LIB) $(PNR_TABLE_AIM_FILES)
 top_corner_stages = cts route eco trim final
-$(foreach stage,$(top_corner_stages),$(TOP_BUILD)/$(stage)/%): private STAGE_AIM = $(PNR_TOP_AIM)
+$(foreach stage,$(top_corner_stages),$(TOP_BUILD)/$(stage)/%): private STAGE_AIM = $(PNR_TABLE_AIM)
 top_clock_settings = CLOCK_PORT BANK_CELL MEMORY_CELL CLOCK_WIRE_LAYER CTS_MAX_SLEW
 
 $(TOP_BUILD)/cts/%: private STAGE_SETTINGS = $(top_clock_settings) TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS \
@@ -181,15 +181,15 @@ top-eco: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
 $(TOP_BUILD)/trim/%: private STAGE_SETTINGS = $(top_clock_settings) ROUTE_LAYERS ROUTE_CLOCK_LAYERS \
   ROUTE_ADJUSTMENT TRIM_BATCHES TRIM_HOLD_MARGIN
 $(TOP_BUILD)/trim/%: private STAGE_INPUT = $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
-$(TOP_BUILD)/trim/inputs.sha: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb flow/scripts/top_trim.tcl \
-  flow/scripts/top_shift_check.tcl $(TOP_SDC_SHIFT) $(top_corner_inputs) FORCE
+$(TOP_BUILD)/trim/inputs.sha: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb flow/scripts/trim.tcl \
+  flow/scripts/shift_check.tcl $(TOP_SDC_SHIFT) $(top_corner_inputs) FORCE
 	$(top_stamp)
 
 $(TOP_BUILD)/trim/$(TOP_DESIGN).odb: $(TOP_BUILD)/trim/inputs.sha
-	$(call run_top_layout,top_trim)
-	$(top_layout_env) STAGE_IN=$@ STAGE_SDC=$(TOP_SDC_SHIFT) $(PNR) -log $(@D)/top_shift_check.log \
-	  flow/scripts/top_shift_check.tcl > /dev/null || { tail -20 $(@D)/top_shift_check.log; rm -f $@; exit 1; }
-	@grep -h '^trim:' $(@D)/top_trim.log $(@D)/top_shift_check.log | tail -9
+	$(call run_top_layout,trim)
+	$(top_layout_env) STAGE_IN=$@ STAGE_SDC=$(TOP_SDC_SHIFT) $(PNR) -log $(@D)/shift_check.log \
+	  flow/scripts/shift_check.tcl > /dev/null || { tail -20 $(@D)/shift_check.log; rm -f $@; exit 1; }
+	@grep -h '^trim:' $(@D)/trim.log $(@D)/shift_check.log | tail -9
 	@cat $(@D)/summary.txt
 
 top-trim: $(TOP_BUILD)/trim/$(TOP_DESIGN).odb

@@ -4,7 +4,7 @@
 VIEWS_BUILD ?= build/views
 VIEWS_BANK := $(VIEWS_BUILD)/$(BANK_TOP)
 VIEWS_TOP := $(VIEWS_BUILD)/$(TOP_DESIGN)
-VIEWS_BANK_SDC_SHIFT := flow/sdc/$(BANK_TOP)_shift.sdc
+VIEWS_BANK_SDC_SHIFT := $(BANK_SDC_SHIFT)
 
 .PHONY: views views-bank views-top gds-check gds-check-selftest pin-order pin-order-selftest insertion-report
 

@@ -120,9 +120,10 @@ dict for {memory iterms} $memories {
     [expr {$nearest_distance / double($units)}]]
 }
 
-# Scan links within clock leaves
+# Scan links within clock leaves, and between leaves in the order of the tree. The leaves'
+# arrivals are taken at the fast corner, where hold binds.
 source $::env(SCRIPTS_DIR)/scan_order.tcl
-scan_order_by_leaf
+scan_order_by_tree fast
 
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
@@ -131,8 +132,43 @@ if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
 }
 
-# Repair and legal placement
+# Each memory's buffer moves up the tree a level at a time, towards the lead ahead of the
+# registers' mean at the slow corner, and back again where the last step went further past it.
+# The memories ask 50 ps of hold at every input.
+source $::env(SCRIPTS_DIR)/clock_arrival.tcl
 estimate_parasitics -placement
+set registers [mean_clock_arrival clk slow]
+dict for {memory iterms} $memories {
+  set pin [get_full_name [get_pins "[$memory getName]/[[[lindex $iterms 0] getMTerm] getName]"]]
+  set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+  set offset [expr {[rise_arrival $pin slow] - $registers}]
+  while {$offset > -$::env(CTS_MEMORY_LEAD)} {
+    set feed [[$buffer findITerm A] getNet]
+    if {$feed eq $clock_net} {
+      break
+    }
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    estimate_parasitics -placement
+    set moved [expr {[rise_arrival $pin slow] - $registers}]
+    if {abs($moved + $::env(CTS_MEMORY_LEAD)) > abs($offset + $::env(CTS_MEMORY_LEAD))} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set offset $moved
+  }
+  puts [format "cts: %s clocked %.1f ps from the registers' mean, from %s" [$memory getName] $offset \
+    [[[$buffer findITerm A] getNet] getName]]
+}
+
+# Repair and legal placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

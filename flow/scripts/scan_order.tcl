@@ -3,7 +3,9 @@
 # A link from a flop to one in another leaf has only the tree's upper part in common, and the
 # derates on the rest cost it a hold buffer more often than not, where a link inside one leaf
 # needs none. Each run of directly linked flops therefore keeps its first and last flop and
-# visits its others leaf by leaf, the leaves and the flops within each by nearest neighbour.
+# visits its others leaf by leaf. The top takes the leaves by nearest neighbour. The bank takes
+# them in the order of the tree, so that most links between leaves join two clock gates on one
+# buffer, which lose only the gates' own delay to the derates.
 proc scan_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
 }
@@ -106,23 +108,161 @@ proc scan_order_run {run} {
     set current_leaf ""
   }
   lappend order $last
+  scan_relink $order
+  return $order
+}
 
-  # Relink the inner scan inputs
-  for {set index 1} {$index < [llength $order] - 1} {incr index} {
-    set inst [lindex $order $index]
+proc scan_relink {order} {
+  for {set index 1} {$index < [llength $order]} {incr index} {
     set net [[[lindex $order $index-1] findITerm QN] getNet]
-    set si [$inst findITerm SI]
+    set si [[lindex $order $index] findITerm SI]
     if {[$si getNet] ne $net} {
       $si disconnect
       $si connect $net
     }
   }
-  set link [[[lindex $order end-1] findITerm QN] getNet]
-  set si [$last findITerm SI]
-  if {[$si getNet] ne $link} {
-    $si disconnect
-    $si connect $link
+}
+
+# Clock tree above a leaf, from the root buffer down to the leaf net itself
+proc scan_tree_path {net} {
+  set key [$net getName]
+  if {[info exists ::scan_tree_paths($key)]} {
+    return $::scan_tree_paths($key)
   }
+  set path [list $key]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set path [linsert $path 0 [$inst getName]]
+    set net [$input getNet]
+  }
+  set ::scan_tree_paths($key) $path
+  return $path
+}
+
+# Flops below one node of the tree, as {inst path x y}, visited branch by branch. The branch
+# that holds the run's first flop goes first and the one that holds its last flop goes last;
+# the others follow by nearest centre.
+proc scan_visit {members level start finish} {
+  set branches {}
+  foreach member $members {
+    dict lappend branches [lindex $member 1 $level] $member
+  }
+
+  # One leaf
+  if {[llength [lsort -unique [lmap member $members {lindex $member 1 end}]]] == 1} {
+    set places [lmap member $members {lrange $member 2 3}]
+    while {[llength $members]} {
+      lassign [scan_nearest $::scan_x $::scan_y $places] pick
+      lappend ::scan_sequence [lindex $members $pick 0]
+      lassign [lindex $places $pick] ::scan_x ::scan_y
+      set members [lreplace $members $pick $pick]
+      set places [lreplace $places $pick $pick]
+    }
+    return
+  }
+  if {[dict size $branches] == 1} {
+    scan_visit $members [expr {$level + 1}] $start $finish
+    return
+  }
+
+  set centres {}
+  dict for {name group} $branches {
+    set xs [lmap member $group {lindex $member 2}]
+    set ys [lmap member $group {lindex $member 3}]
+    dict set centres $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set head [lindex $start $level]
+  set tail [lindex $finish $level]
+  set names [dict keys $branches]
+
+  # Leaves on one buffer go from the latest clock to the earliest, so that each link between
+  # them gains the skew.
+  set leaves 1
+  set arrivals {}
+  dict for {name group} $branches {
+    set leaf [lsort -unique [lmap member $group {lindex $member 1 end}]]
+    if {[llength $leaf] > 1} {
+      set leaves 0
+      break
+    }
+    lappend arrivals [list $name $::scan_arrivals([lindex $leaf 0])]
+  }
+  if {$leaves} {
+    set names [lmap pair [lsort -real -decreasing -index 1 $arrivals] {lindex $pair 0}]
+  }
+
+  while {[llength $names]} {
+    if {$head in $names && ($head ne $tail || [llength $names] == 1)} {
+      set pick $head
+    } elseif {$leaves} {
+      set pick [lindex [lsearch -all -inline -exact -not $names $tail] 0]
+      if {$pick eq ""} {
+        set pick $tail
+      }
+    } else {
+      set candidates [expr {[llength $names] > 1 ? [lsearch -all -inline -exact -not $names $tail] : $names}]
+      lassign [scan_nearest $::scan_x $::scan_y [lmap name $candidates {dict get $centres $name}]] index
+      set pick [lindex $candidates $index]
+    }
+    set names [lsearch -all -inline -exact -not $names $pick]
+    scan_visit [dict get $branches $pick] [expr {$level + 1}] [expr {$pick eq $head ? $start : ""}] \
+      [expr {$pick eq $tail ? $finish : ""}]
+    set head ""
+  }
+}
+
+# Clock arrival at each leaf, midway between early and late, at one of its flops
+proc scan_leaf_arrivals {scene} {
+  set clocks [all_clocks]
+  set ideal [lmap clock $clocks {expr {![get_property $clock is_propagated]}}]
+  set_propagated_clock $clocks
+  estimate_parasitics -placement
+  array unset ::scan_arrivals
+  set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![scan_flop $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [[$iterm getNet] getName]
+    if {[info exists ::scan_arrivals($net)]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    with_output_to_variable text {report_arrival {*}$options -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "scan order: no clock arrival at [get_full_name $pin]"
+    }
+    set ::scan_arrivals($net) [expr {($early + $late) / 2}]
+  }
+  foreach clock $clocks flag $ideal {
+    if {$flag} {
+      unset_propagated_clock $clock
+    }
+  }
+}
+
+proc scan_tree_order_run {run} {
+  set first [lindex $run 0]
+  set last [lindex $run end]
+  set members {}
+  foreach inst [lrange $run 1 end-1] {
+    lappend members [list $inst [scan_tree_path [[$inst findITerm CLK] getNet]] {*}[scan_place $inst]]
+  }
+  set ::scan_sequence [list $first]
+  lassign [scan_place $first] ::scan_x ::scan_y
+  scan_visit $members 0 [scan_tree_path [[$first findITerm CLK] getNet]] \
+    [scan_tree_path [[$last findITerm CLK] getNet]]
+  set order [concat $::scan_sequence [list $last]]
+  scan_relink $order
   return $order
 }
 
@@ -137,6 +277,15 @@ proc scan_links {order} {
 }
 
 proc scan_order_by_leaf {} {
+  scan_order_runs scan_order_run
+}
+
+proc scan_order_by_tree {{scene ""}} {
+  scan_leaf_arrivals $scene
+  scan_order_runs scan_tree_order_run
+}
+
+proc scan_order_runs {order_run} {
   set block [ord::get_db_block]
   set runs 0
   set flops 0
@@ -158,7 +307,7 @@ proc scan_order_by_leaf {} {
       continue
     }
     incr before [scan_links $run]
-    set order [scan_order_run $run]
+    set order [$order_run $run]
     if {[llength $order] != [llength $run] || [llength [lsort -unique $order]] != [llength $run]} {
       error "scan order: the run from [$inst getName] lost flops"
     }

@@ -1,13 +1,6 @@
 # Clock arrivals at the top's pins and inside the banks
 
-# Rising clock arrival at a pin, midway between early and late, at one corner
-proc rise_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock: no rising clock arrival at $pin ($corner)"
-  }
-  return [expr {($early + $late) / 2}]
-}
+source $::env(SCRIPTS_DIR)/clock_arrival.tcl
 
 # Earliest and latest clock arrival inside the bank after its clock pin, from the clock tree
 # paths of the corner's view at the given slew, or zeros where the view has none
