@@ -9,6 +9,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/hold.mk
+include scripts/gap.mk
 include scripts/test_checks.mk
 include scripts/results.mk
 include tools/sim.mk
