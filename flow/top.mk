@@ -113,7 +113,7 @@ $(TOP_BUILD)/stitch/$(TOP_DESIGN).odb: $(TOP_BUILD)/stitch/inputs.sha
 	@grep -c '^scan: chain' $(@D)/top_scan_stitch.log
 
 # Repair, legal placement and reports
-$(TOP_BUILD)/place/%: private STAGE_SETTINGS = BANK_CELL MEMORY_CELL SETUP_MARGIN TEST_PORTS PORT_BUFFER
+$(TOP_BUILD)/place/%: private STAGE_SETTINGS = BANK_CELL MEMORY_CELL CLOCK_PORT SETUP_MARGIN TEST_PORTS PORT_BUFFER
 $(TOP_BUILD)/place/%: private STAGE_INPUT = $(TOP_BUILD)/stitch/$(TOP_DESIGN).odb
 $(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/stitch/$(TOP_DESIGN).odb flow/scripts/top_place.tcl \
   $(top_layout_inputs) FORCE

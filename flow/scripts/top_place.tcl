@@ -16,6 +16,33 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Setup repair may take out a port buffer where its delay costs more than it saves, as it did on
+# tm_ready. Each input that meets logic directly gets its buffer back beside the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $::env(CLOCK_PORT)} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name port_$name -net_name port_${name}_net
+  puts "place: [$bterm getName] meets logic directly, and gets a port buffer again"
+}
+
 detailed_placement
 check_placement -verbose
 
