@@ -347,8 +347,13 @@ The trial synthesis came out far smaller than the estimate (13,292 cells
 and 2,670 um2 of cells at D = 10, below). A first placement on a 7,340 um2
 core gave 69.3% with scan flops, port buffers and repair, so 62% needs
 8,200 um2. With H = 0.8 W + 11 um that is a core of 94.6 x 86.7 um, which
-the placed bank fills to 62.0%. Hold repair after the clock tree adds about
-6,800 buffers and brings the routed bank to 70.4%.
+the placed bank fills to 62.0%. In the first routed builds hold repair
+after the clock tree added thousands of buffers (about 6,800 at first,
+1,351 in release 1.1), since the layout tool's full timing aim read hold
+up to 47 ps short of sign-off. With the stages from placement on aimed at
+sign-off's reading, and the clock gates and scan order of release 1.2, the
+bank keeps 8 hold cells and comes to 61.6% placed and 62.0% routed (62.03%,
+2.6 um2 over the 62%).
 
 Top outline
 ~~~~~~~~~~~
