@@ -76,6 +76,23 @@ at 3 to 5 ps. The others join the lock pipeline to the engine queues, a
 free flop to a gated one, or the reset stage to a lane register, whose
 capture clocks run 3 to 9 ps late.
 
+The top
+-------
+
+The top was rebuilt on the new bank with its flow unchanged, and sign-off's
+slack check then failed twice where the flow's own reading had passed. In
+one build placement's setup repair had taken out the port buffer of
+``tm_ready``, and sign-off's electrical check found the port meeting logic
+directly. The top's placement now gives every input that meets logic
+directly its buffer back beside the pin. Hold on the engine inputs read
++0.6 ps at sign-off with 5 ps in the flow's hand, and +1.2 ps with 8 ps,
+below release 1.1's +2.4 ps. On the worst one sign-off's own extraction
+clocked the capture flop 14.7 ps later than the flow's and took the port
+budgets from another reference pin, and an engine input shares no clock
+path with that pin. The top's ECO and trim stages now keep 12 ps in hand,
+and sign-off read +5.8 ps. That costs the top 1,442 hold cells more than
+at 8 ps.
+
 Before and after
 ----------------
 
@@ -95,4 +112,47 @@ section Release 1.2).
    bank power, workload (sign-off)                 67.33 mW       66.64 mW
    bank setup slack, slow (sign-off)               +132.0 ps      +95.5 ps
    bank hold slack, fast (sign-off)                +7.7 ps        +4.8 ps
+   top hold cells, fast corner                     4,077          6,386
+   top cells, routed                               78,609         80,304
+   chip cells, top and eight banks                 208,137        197,840
+   top setup slack, slow (sign-off)                +139.1 ps      +110.2 ps
+   top hold slack, fast (sign-off)                 +2.4 ps        +5.8 ps
+   flat setup slack, slow                          +123.5 ps      +85.7 ps
+   flat hold slack, fast                           +5.0 ps        +5.0 ps
+   clock insertion, slow and fast                  466.3, 285.1   488.7, 301.2
+   clock skew, slow and fast                       59.1, 41.1     59.4, 44.0
    ==============================================  =============  =============
+
+Setup at sign-off fell by 36.5 ps at the bank, the full aim's pessimism
+that placement and the tree no longer repair for, and by 28.9 ps at the
+top, whose worst path now runs from ``tm_ready`` to a clock gate of the
+reorder buffer. The bank's power fell from 67.33 to 66.64 mW. Its register files draw 64.70 mW
+of it in both releases, so its own cells went from 2.63 to 1.94 mW, most of
+that in the clock (1.59 to 0.93 mW), where the DC gates had been. The bank's own mean insertion rose from 163 to 203 ps at
+the slow corner, since each clock gate now has a buffer behind it, and the
+insertion over both levels by 22 ps. The flat figures are from ``make flat-timing`` on
+the same build, and the top's power stands in the release notes.
+
+.. table:: Hold cells by class, fast corner (``make hold-classes``)
+
+   ====================  ============  ========  ============  ========
+   Class                 Bank 1.1      Bank 1.2  Top 1.1       Top 1.2
+   ====================  ============  ========  ============  ========
+   memory pins           296           0         0             0
+   bank pins             0             0         0             13
+   output ports          4             0         1             1
+   scan inputs           264           8         704           1,812
+   input ports           31            0         2,978         3,330
+   gated and free        2             0         17            191
+   other registers       754           0         377           1,039
+   total                 1,351         8         4,077         6,386
+   ====================  ============  ========  ============  ========
+
+Not done
+--------
+
+The routed bank stays 0.03 points over the 62% (2.6 um2), so its open item
+stays, with the clock tree behind the gates as what holds it there. The
+margin of 12 ps at the top rests on one path's gap between the flow's
+extraction and sign-off's, and a later layout may open a wider one. The
+trim still checks the shift mode once, at its end.

@@ -253,6 +253,51 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 82,801 (71.8%)
+   * - bank-aim-tables
+     - tsu_bank
+     - GDS
+     - +101.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 5,169 (63.0%)
+   * - bank-no-dc-gates
+     - tsu_bank
+     - GDS
+     - +92.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 5,113 (62.4%)
+   * - bank-tree-order
+     - tsu_bank
+     - whole sign-off
+     - +95.5 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 5,087 (62.0%)
+   * - top-margin-8
+     - tsu_top
+     - GDS, sign-off slack
+     - +110.2 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0
+     - 82,823 (71.8%)
+   * - top-margin-12
+     - tsu_top
+     - GDS, sign-off slack and drop
+     - +110.2 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 82,929 (71.9%)
 
 Records
 -------
@@ -507,3 +552,17 @@ release-1.1-bank, release-1.1-top
   results 0 of 31 rows missed on the RTL and the final netlists. CI on a
   clean clone of the same commit, beside this run, passed 28 steps in
   1,423 s. The lines are in ``runs/excerpts/``.
+
+bank-aim-tables, bank-no-dc-gates, bank-tree-order, top-margin-8, top-margin-12
+  The release 1.1 bank's stages aimed with the layout tool's full aim,
+  which read its memory pins' hold 28.5 to 47.0 ps short of sign-off and
+  its setup about 70 ps short (Bank aim gap). With the tables' aim from the
+  tree on, hold repair that stops at met ends, the memories' clock lead and
+  a trim stage, the routed bank went from 1,351 hold cells and 64.2% to 43
+  and 63.0%. Without the DC clock gates it came to 62.4%, and with a 60 ps
+  slew aim, the tables' aim at placement and the scan order by the clock
+  tree to 8 hold cells and 62.0% (62.03%). The whole sign-off of that bank
+  passed but for its record, which compares against release 1.1's figures:
+  setup +95.5 ps, hold +4.8 ps, 66.64 mW. The top on that bank read hold
+  +1.2 ps at sign-off with 8 ps in the flow's hand, and +5.8 ps with 12,
+  with 6,386 hold cells. The record is Bank area recovery.
