@@ -78,14 +78,14 @@ grid with coarser rows, or rows that miss a band, gives a larger drop.
    Level  Limit  Last figure
    =====  =====  ==============================================================
    bank   1.0%   0.47%, whole run of the bank
-   top    1.5%   cells 0.89% and register files 1.38% (``make ir-cells``)
-   top    1.5%   banks' nodes 2.82% (open, see below)
+   top    1.5%   cells 0.75% and register files 1.38% (``make ir-cells``)
+   top    1.5%   banks' nodes 2.79% (open, see below)
    =====  =====  ==============================================================
 
-These figures come from both levels' whole sign-off runs of release 1.1
+These figures come from both levels' whole sign-off runs of release 1.2
 and ``make ir-cells`` on the same build. Inside a bank the two levels add.
-By the sign-off figures that is 2.82% at the top's worst bank node (bank 1,
-VSS) and 0.47% in the bank, 3.29% against the budget of 2.5%, and 3.08% on
+By the sign-off figures that is 2.79% at the top's worst bank node (bank 1,
+VSS) and 0.47% in the bank, 3.26% against the budget of 2.5%, and 3.05% on
 VDD. The top's share there
 is the drop solver's reading of each bank's whole current brought in at
 one node on the bank's centre line, which crowds it into the few M7
@@ -117,26 +117,29 @@ these arrivals, midway between early and late:
    ======  ==============  ======  ==========================
    Corner  Insertion, ps   Skew    Top's timing view, ps
    ======  ==============  ======  ==========================
-   slow    407.3 to 466.3  59.1    395.6 to 464.8
-   fast    244.0 to 285.1  41.1    237.8 to 286.9
+   slow    429.3 to 488.7  59.4    419.4 to 492.4
+   fast    257.2 to 301.2  44.0    252.5 to 303.1
    ======  ==============  ======  ==========================
 
 The first two columns are those of ``make flat-timing`` on the build of
-release 1.1. The last column is the clock tree path that the top's own Liberty
+release 1.2. The last column is the clock tree path that the top's own Liberty
 views of the same build carry (``make views``; the rise arcs of
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
 slew). With the 5% derates applied the other way round to the earliest and
-the latest flat arrival (466.3 x 1.05 - 407.3 x 0.95), the slow-corner
-spread is 102.7 ps, within the 120 ps.
+the latest flat arrival (488.7 x 1.05 - 429.3 x 0.95), the slow-corner
+spread is 105.3 ps, within the 120 ps. Flat timing's own derated figure,
+from the earliest early arrival to the latest late one, is 118.9 ps, which
+leaves little room. The bank's tree grew by about 40 ps in release 1.2,
+when each of its clock gates got a buffer behind it.
 
 The insertion at each engine's port registers, least, greatest and mean
 at both corners, and the step between neighbouring engines are tabled in
 Clock insertion at the engine ports. At the slow corner the registers at
-the engines' pins have means between 434.1 and 454.6 ps, the largest step
-between neighbours is 8.4 ps and the largest spread over a neighbouring
-pair is 29.8 ps. These arrivals matter to the engines because the port
-budgets count from the mean arrival over the top's own registers (440.8 ps
-slow, 268.1 ps fast).
+the engines' pins have means between 449.5 and 472.1 ps, the largest step
+between neighbours is 13.2 ps and the largest spread over a neighbouring
+pair is 34.1 ps. These arrivals matter to the engines because the port
+budgets count from the mean arrival over the top's own registers (456.7 ps
+slow, 278.5 ps fast).
 
 Reset
 -----
@@ -219,9 +222,9 @@ straight to the pin and crosses back to the grant merge's ingress register
 at the far end, which needs the larger share of 60%, or 571 ps. The same
 set holds in all eight placements, since it is sized for the farthest row
 (Arugula-TSU specification, section Port budgets). The flat timing sessions
-of the insertion report, over all paths of both levels in function, give
-setup slack of +74.1 ps at the slow corner and hold slack of +7.7 ps at the
-fast corner.
+of the insertion report on the build of release 1.2, over all paths of
+both levels in function, give setup slack of +85.7 ps at the slow corner
+and hold slack of +5.0 ps at the fast corner.
 
 The engines abut the block, so an engine port leaves them 380 ps and the
 block 572 ps. The traffic manager, the dispatcher, reset and the test
@@ -335,10 +338,10 @@ Open items
 ----------
 
 The sign-off open items list (``signoff/pending``) holds what is open, with
-its figures. For release 1.1 (``doc/release.rst``) it names two items. The
-top's static drop reads 2.61% on VDD and 2.82% on VSS at the banks' own
+its figures. For release 1.2 (``doc/release.rst``) it names two items. The
+top's static drop reads 2.58% on VDD and 2.79% on VSS at the banks' own
 nodes, where the drop check brings each bank's whole current in at the
-bank's centre line, while the top's standard cells read at most 0.89% and
-the register files 9.7 mV (1.38%). The routed bank stands at 64.2%
-utilization against the planned 62%. To these the views add that no check
+bank's centre line, while the top's standard cells read at most 0.75% and
+the register files 9.7 mV (1.38%). The routed bank stands at 62.03%
+utilization against the planned 62%, with 8 hold cells. To these the views add that no check
 compares the top's Liberty views with flat timing, or its LEF with its GDS.
