@@ -499,8 +499,8 @@ crosses a top M7 strap of its net. The rows of the two nets alternate every
 of one net inside it and one of the other just outside.
 
 The drop is judged at the typical corner's 0.7 V, so the top's 1.5% is
-10.5 mV. On the workload the top draws about 615 mW (615.3 mW in the
-release 1.1 run), or 880 mA a rail. The banks take 539 mW of it, 67.3 mW
+10.5 mV. On the workload the top draws about 610 mW (609.6 mW in the
+release 1.2 run), or 870 mA a rail. The banks take 533 mW of it, 66.6 mW
 each from the bank's own run. Every
 register file counts with its own Liberty power plus the specification's
 5 mW, about 11 mW each, so the figure is on the safe side. Over a bank one

@@ -1,6 +1,139 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Arugula-TSU rests on commit c794b54. Its sign-off run was
+made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with
+an empty build folder, as for the earlier releases, and renewed
+``runs/signoff.csv`` and ``runs/excerpts/``. Later commits change only
+documents, records and the layout pictures, which were drawn from the same
+layouts. The RTL and the benches under ``tb/`` are those of release 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+This release recovers the bank's area and power at their cause (Bank area
+recovery, Bank aim gap).
+
+* The bank's stages from placement on, and the timing views of both
+  levels, aim their timing at sign-off's reading by the libraries' tables
+  on one extraction, as the top's stages from the clock tree on did. The
+  layout tool's full aim had read the bank's memory pins 28.5 to 47.0 ps
+  short of sign-off for hold and its setup about 70 ps short, and repair
+  padded and upsized for it. ``make aim-gap`` measures the readings.
+* Hold repair in the bank stops padding ends that already meet hold, and a
+  new stage, ``make bank-trim``, takes surplus hold cells out of the routed
+  bank at both corners with 5 ps in hand and times the shift mode. It runs
+  the top's trim script.
+* Each of the bank's memories is clocked about 20 ps ahead of the
+  registers' mean (19 to 32 ps), so that the memory inputs' 50 ps of hold
+  costs no cell. In the flow's reading it cost no setup.
+* The bank's tree builder takes no double-width DC clock gates, which took
+  130 um2 of the bank, and aims the clock-pin slew at 60 ps at the slow
+  corner (42 ps at the typical corner by sign-off, against its 60 ps).
+* The bank's scan order after the tree visits the leaves of a run in the
+  order of the clock tree.
+* The top's placement gives back a port buffer that setup repair took
+  out, and the top's ECO and trim stages keep 12 ps of hold in hand, since
+  sign-off's own extraction read an engine input 6.8 ps below the flow's
+  reading with 8 ps.
+
+.. table:: Release 1.1 and 1.2
+
+   ===========================================  ============  ============
+   Figure                                       Release 1.1   Release 1.2
+   ===========================================  ============  ============
+   bank setup slack, slow (sign-off)            +132.0 ps     +95.5 ps
+   bank hold slack, fast (sign-off)             +7.7 ps       +4.8 ps
+   bank hold cells                              1,351         8
+   bank cells, routed                           16,191        14,692
+   bank utilization, placed                     61.8%         61.6%
+   bank utilization, routed                     64.2%         62.0%
+   bank power, workload                         67.33 mW      66.64 mW
+   bank static drop                             0.47%         0.47%
+   top setup slack, slow (sign-off)             +139.1 ps     +110.2 ps
+   top hold slack, fast (sign-off)              +2.4 ps       +5.8 ps
+   top hold cells                               4,077         6,386
+   top cells, routed                            78,609        80,304
+   chip cells, top and eight banks              208,137       197,840
+   flat setup slack, slow                       +123.5 ps     +85.7 ps
+   flat hold slack, fast                        +5.0 ps       +5.0 ps
+   clock insertion, slow                        466.3 ps      488.7 ps
+   clock skew, slow                             59.1 ps       59.4 ps
+   top power, workload                          615.3 mW      609.6 mW
+   mutants caught, bank                         30 and 20     30 and 20
+   mutants caught, top                          29 and 19     29 and 19
+   top static drop at the banks' nodes          2.61%, 2.82%  2.58%, 2.79%
+   top's whole sign-off run                     133 min       144 min
+   ===========================================  ============  ============
+
+Setup at sign-off fell by 36.5 ps at the bank, the full aim's pessimism
+that placement and the tree no longer repair for, and by 28.9 ps at the
+top, whose worst path now runs from ``tm_ready`` to a clock gate of the
+reorder buffer. Both stay positive. The bank's own cells draw 1.94 mW against 2.63 mW, the
+clock 0.93 mW of it against 1.59, and its register files 64.70 mW as
+before. The top gained 1,695 cells, most of them hold cells for its
+12 ps margin, and the chip lost 10,297.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The bank, ``tsu_bank``, gives SIGNOFF PASS in the whole run (28 checks
+passed, the rest not applicable), and again in ``signoff run
+signoff/tsu_bank.toml --release`` on the same build with its own ``--out``
+(29 checks). Setup slack is +95.5 ps at the slow corner, hold slack +4.8 ps
+at the fast corner, the static drop 0.47% against its 1.0%, and the
+workload power 66.64 mW. Its mutant check caught 30 of 30 and 20 of 20.
+
+The top, ``tsu_top``, is not signed off. Its whole run gives SIGNOFF OPEN:
+28 checks passed, among them slack, drc, lvs, routing, gatesim, power,
+mutants (29 of 30 and 19 of 20, survivors 7 and 99 as before), coverage
+(100% of lines and branches) and the timing audits behind clocks,
+constrained, sdc and exceptions, and ir is open on its pending row, whose
+figures are the run's own. Setup slack is +110.2 ps at the slow corner and
+hold slack +5.8 ps at the fast corner, on an engine input; the workload
+draws 609.6 mW and gives 7,660.8 lock operations and 1,000 releases per
+1,000 cycles. The top's run took 144 minutes at ``-j 8``, and the whole
+``make signoff`` 2 hours 51 minutes. No ``--release`` run was made at the
+top, since an item is open there.
+
+The project's own checks all pass on the same build, each beside a
+self-test that fails on a bad input: flat timing 20 of 20 (setup +85.7 ps,
+hold +5.0 ps, insertion 488.7 ps, skew 59.4 ps), SLVT 0.3% and 1.7%, every
+scan chain shifted, reset from an unknown state, the static drop at the
+top's standard cells (5.2 and 5.2 mV) and register files (9.7 and 7.9 mV,
+1.38% and 1.13%), the pin order, the GDS merge, and the latency and
+hot-lock runs on the RTL and the final netlists (0 of 31 rows missed). The
+final DEFs of both levels are the same files as those of the build from
+which the open items' figures were taken before the run.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Top static drop (sign-off's ``ir``)
+     - 2.58% on VDD and 2.79% on VSS (18.1 and 19.6 mV) at the banks' nodes, against 1.5%
+     - The drop check takes a bank's whole current in at one node at the
+       bank's centre line, where it crowds through the bank's M6 pins into
+       the nearest M7 straps. Every other supply pin is within 1.5%
+       (``make ir-cells``: register files 9.7 and 7.9 mV, standard cells
+       5.2 and 5.2 mV). Tried again in this release, with the same cause.
+   * - Bank utilization after routing
+     - 62.03% against 62% (61.6% placed)
+     - The third attempt, after the tree and lane trials of release 1.0 and
+       the input budget of release 1.1. The bank keeps 8 hold cells, and
+       what stands between the placed and the routed figure is the clock
+       tree, 169 buffers behind the clock gates (39 um2) that the tree
+       builder sizes for its slew aim. The last 2.6 um2 were not found
+       (Bank area recovery).
+
 Release 1.1
 -----------
 

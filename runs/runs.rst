@@ -298,6 +298,24 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 82,929 (71.9%)
+   * - release-1.2-bank
+     - tsu_bank
+     - whole sign-off, SIGNOFF PASS, and --release
+     - +95.5 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 5,087 (62.0%)
+   * - release-1.2-top
+     - tsu_top
+     - whole sign-off, SIGNOFF OPEN (ir)
+     - +110.2 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 82,929 (71.9%)
 
 Records
 -------
@@ -566,3 +584,26 @@ bank-aim-tables, bank-no-dc-gates, bank-tree-order, top-margin-8, top-margin-12
   setup +95.5 ps, hold +4.8 ps, 66.64 mW. The top on that bank read hold
   +1.2 ps at sign-off with 8 ps in the flow's hand, and +5.8 ps with 12,
   with 6,386 hold cells. The record is Bank area recovery.
+
+release-1.2-bank, release-1.2-top
+  ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+  c794b54 with an empty build folder: the bank's stages aimed at sign-off's
+  reading from placement on, its hold trim, memory clock lead, clock gates
+  and scan order, and the top's port buffer check and 12 ps hold margin.
+  The final DEFs of both levels equal those of our build of the same flow,
+  from which the open items' figures were taken before the run. The bank
+  gave SIGNOFF PASS (28 checks) and SIGNOFF PASS (29) under ``--release``
+  with its own ``--out``: setup +95.5 ps, hold +4.8 ps, drop 0.47%, 66.64
+  mW, mutants 30 of 30 and 20 of 20. The top gave SIGNOFF OPEN, 28 checks
+  passed and ir open on its tool row at 2.58% and 2.79%: setup +110.2 ps,
+  hold +5.8 ps, 609.6 mW, mutants 29 of 30 and 19 of 20, 7,660.8 lock
+  operations and 1,000 releases per 1,000 cycles. The top's run took 144
+  minutes, and the whole run 2 hours 51 minutes. Cells: bank 16,191 to
+  14,692 with 8 hold cells, top 78,609 to 80,304, the chip 208,137 to
+  197,840. The own checks and views passed on the same build: flat timing
+  20 of 20 (+85.7 ps, +5.0 ps, insertion 488.7 ps, skew 59.4 ps), SLVT
+  0.3% and 1.7%, every scan chain shifted, reset-x, ir-cells (register
+  files 9.7 and 7.9 mV, cells 5.2 and 5.2 mV), pin order, GDS merge 7 of 7,
+  results 0 of 31 rows missed. CI on a clean clone of commit a1190cb,
+  beside this run, passed 28 steps in 1,542 s. The lines are in
+  ``runs/excerpts/``.
