@@ -3,17 +3,20 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+include flow/grade.mk
 include flow/flow.mk
 include flow/top.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/hold.mk
+include scripts/hold_gap.mk
 include scripts/gap.mk
 include scripts/test_checks.mk
 include scripts/results.mk
 include tools/sim.mk
 include flow/views.mk
+include scripts/pin_compare.mk
 
 .PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top power-sources picture
 
@@ -43,14 +46,14 @@ sim-bank:
 sim-top:
 	$(call run_bench,tb/tsu_tb.f,tsu_tb,designs/tsu_top.json,build/sim/tsu_top)
 
-picture: build/tsu_top/final/tsu_top.def build/tsu_bank/final/tsu_bank.def
+picture: $(TOP_BUILD)/final/tsu_top.def $(BANK_BUILD)/final/tsu_bank.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_LEFS)" \
-	  PICTURE_DEF=build/tsu_top/final/tsu_top.def PICTURE_RESOLUTION=0.6 PICTURE_OUT=$(CURDIR)/doc/images/tsu_top.png \
-	  openroad -gui -exit -no_init -no_splash scripts/picture.tcl > build/picture_top.log 2>&1
+	  PICTURE_DEF=$(TOP_BUILD)/final/tsu_top.def PICTURE_RESOLUTION=0.6 PICTURE_OUT=$(CURDIR)/doc/images/tsu_top$(PICTURE_SUFFIX).png \
+	  openroad -gui -exit -no_init -no_splash scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-	  PICTURE_DEF=build/tsu_bank/final/tsu_bank.def PICTURE_RESOLUTION=0.3 PICTURE_OUT=$(CURDIR)/doc/images/tsu_bank.png \
-	  openroad -gui -exit -no_init -no_splash scripts/picture.tcl > build/picture_bank.log 2>&1
+	  PICTURE_DEF=$(BANK_BUILD)/final/tsu_bank.def PICTURE_RESOLUTION=0.3 PICTURE_OUT=$(CURDIR)/doc/images/tsu_bank$(PICTURE_SUFFIX).png \
+	  openroad -gui -exit -no_init -no_splash scripts/picture.tcl > $(BANK_BUILD)/picture.log 2>&1
 
 # Feed points of the top's supplies on M7 at the chip grid's pitch, for the static drop check
 CHIP_GRID_PITCH_UM := 40
@@ -66,10 +69,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff-bank: bank
-	signoff run signoff/tsu_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_BANK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds signoff-bank
-	signoff run signoff/tsu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top
 	$(MAKE) -k own-checks views
@@ -77,7 +80,7 @@ signoff: signoff-top
 # The project's own checks of what sign-off does not measure, each beside its self-test
 OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
   scan-shift-bank scan-shift-top scan-shift-selftest reset-x-bank reset-x-top reset-x-selftest ir-cells ir-cells-selftest \
-  pin-order pin-order-selftest gds-check-selftest results
+  pin-order pin-order-selftest pin-compare pin-compare-selftest gds-check-selftest results
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)

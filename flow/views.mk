@@ -5,6 +5,8 @@ VIEWS_BUILD ?= build/views
 VIEWS_BANK := $(VIEWS_BUILD)/$(BANK_TOP)
 VIEWS_TOP := $(VIEWS_BUILD)/$(TOP_DESIGN)
 VIEWS_BANK_SDC_SHIFT := $(BANK_SDC_SHIFT)
+PIN_ORDER_RST ?= doc/pin_order.rst
+INSERTION_RST ?= doc/insertion.rst
 
 .PHONY: views views-bank views-top gds-check gds-check-selftest pin-order pin-order-selftest insertion-report
 
@@ -144,7 +146,7 @@ $(VIEWS_TOP)/pin_order.sha: scripts/pin_order.py FORCE
 $(VIEWS_TOP)/pin_order.csv: $(VIEWS_TOP)/pin_order.sha
 	@echo "pin order: $(TOP_BUILD)/final/$(TOP_DESIGN).def"
 	@python3 scripts/pin_order.py --def $(TOP_BUILD)/final/$(TOP_DESIGN).def --layers $(TOP_PIN_VER_LAYERS) \
-	  --csv $@ --rst doc/pin_order.rst --source "the top's final DEF" > $(@D)/pin_order.txt; \
+	  --csv $@ --rst $(PIN_ORDER_RST) --source "the top's final DEF" > $(@D)/pin_order.txt; \
 	  status=$$?; grep -v '^PASS' $(@D)/pin_order.txt; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
 pin-order: $(VIEWS_TOP)/pin_order.csv
@@ -187,7 +189,7 @@ $(VIEWS_BUILD)/insertion.csv: $(INSERTION_BUILD)/inputs.sha
 	    || { grep '^flat: FAIL' $(INSERTION_BUILD)/$(corner)/session.log \
 	         || tail -5 $(INSERTION_BUILD)/$(corner)/session.log; exit 1; };)
 	@python3 scripts/insertion_report.py $(addprefix --session $(INSERTION_BUILD)/,$(FLAT_CORNERS)) \
-	  --unit-prefix '$(VIEWS_ENGINE_UNIT)' $(addprefix --input ,$(insertion_inputs)) --csv $@ --rst doc/insertion.rst \
+	  --unit-prefix '$(VIEWS_ENGINE_UNIT)' $(addprefix --input ,$(insertion_inputs)) --csv $@ --rst $(INSERTION_RST) \
 	  > $(INSERTION_BUILD)/report.txt || { cat $(INSERTION_BUILD)/report.txt; rm -f $@; exit 1; }
 	@tail -1 $(INSERTION_BUILD)/report.txt
 
