@@ -159,7 +159,8 @@ $(BANK_BUILD)/place/place.odb: $(BANK_BUILD)/place/inputs.sha
 bank-place: $(BANK_BUILD)/place/place.odb
 
 # Clock tree, and repair at both corners
-bank_corner_inputs = flow/scripts/open_corners.tcl flow/scripts/report.tcl $(BANK_SDC_FUNC) $(PNR_HOOK_FILES) \
+bank_corner_inputs = flow/scripts/open_corners.tcl flow/scripts/report.tcl flow/scripts/budgets.tcl $(BANK_SDC_FUNC) \
+  $(PNR_HOOK_FILES) \
   $(PNR_TABLE_AIM_FILES)
 bank_corner_settings = $(bank_layout_settings) FAST_LIBS BANK_CLOCK_WIRE_LAYER
 bank_corner_stages = place cts route trim final

@@ -127,7 +127,8 @@ top-place: $(TOP_BUILD)/place/$(TOP_DESIGN).odb
 
 # Clock tree: trunk, register tree and delay buffers, then repair at both corners
 top_corner_inputs = $(top_layout_inputs) flow/scripts/open_corners.tcl flow/scripts/report.tcl \
-  flow/scripts/top_clock.tcl flow/scripts/clock_arrival.tcl flow/scripts/top_report.tcl $(TOP_BANK_FAST_LIB) $(PNR_TABLE_AIM_FILES)
+  flow/scripts/top_clock.tcl flow/scripts/clock_arrival.tcl flow/scripts/top_report.tcl flow/scripts/budgets.tcl \
+  $(TOP_BANK_FAST_LIB) $(PNR_TABLE_AIM_FILES)
 top_corner_stages = cts route eco trim final
 $(foreach stage,$(top_corner_stages),$(TOP_BUILD)/$(stage)/%): private STAGE_AIM = $(PNR_TABLE_AIM)
 top_clock_settings = CLOCK_PORT BANK_CELL MEMORY_CELL CLOCK_WIRE_LAYER CTS_MAX_SLEW
@@ -163,7 +164,7 @@ top-route: $(TOP_BUILD)/route/$(TOP_DESIGN).odb
 
 # ECO on the routed design for the last timing misses, on extracted wires
 $(TOP_BUILD)/eco/%: private STAGE_SETTINGS = $(top_clock_settings) ROUTE_LAYERS ROUTE_CLOCK_LAYERS ECO_ROUNDS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN $(TOP_EXTRACTED_SETTINGS)
 $(TOP_BUILD)/eco/%: private STAGE_INPUT = $(TOP_BUILD)/route/$(TOP_DESIGN).odb
 $(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/$(TOP_DESIGN).odb flow/scripts/eco.tcl $(top_corner_inputs) \
   $(PNR_ECO_HOOK_FILES) FORCE
@@ -179,7 +180,7 @@ top-eco: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
 # Hold cells that the extracted timing shows to be surplus come out or get quicker, and the
 # result is timed in the shift mode too.
 $(TOP_BUILD)/trim/%: private STAGE_SETTINGS = $(top_clock_settings) ROUTE_LAYERS ROUTE_CLOCK_LAYERS \
-  ROUTE_ADJUSTMENT TRIM_BATCHES TRIM_HOLD_MARGIN
+  ROUTE_ADJUSTMENT TRIM_BATCHES TRIM_HOLD_MARGIN $(TOP_EXTRACTED_SETTINGS)
 $(TOP_BUILD)/trim/%: private STAGE_INPUT = $(TOP_BUILD)/eco/$(TOP_DESIGN).odb
 $(TOP_BUILD)/trim/inputs.sha: $(TOP_BUILD)/eco/$(TOP_DESIGN).odb flow/scripts/trim.tcl \
   flow/scripts/shift_check.tcl $(TOP_SDC_SHIFT) $(top_corner_inputs) FORCE
@@ -195,7 +196,7 @@ $(TOP_BUILD)/trim/$(TOP_DESIGN).odb: $(TOP_BUILD)/trim/inputs.sha
 top-trim: $(TOP_BUILD)/trim/$(TOP_DESIGN).odb
 
 # Fill, final checks, the final database, DEF and netlist, then extraction and the final reports
-$(TOP_BUILD)/final/%: private STAGE_SETTINGS = $(top_clock_settings) FILL_CELLS
+$(TOP_BUILD)/final/%: private STAGE_SETTINGS = $(top_clock_settings) FILL_CELLS $(TOP_EXTRACTED_SETTINGS)
 $(TOP_BUILD)/final/%: private STAGE_INPUT = $(TOP_BUILD)/trim/$(TOP_DESIGN).odb
 $(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/trim/$(TOP_DESIGN).odb flow/scripts/top_finish.tcl $(top_corner_inputs) FORCE
 	$(top_stamp)

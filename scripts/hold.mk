@@ -56,3 +56,18 @@ hold-classes-selftest:
 	@$(call hold_expect_failure,missing_spef,hold_spef_bank=$(HOLD_SELFTEST_BUILD)/none.spef,hold: FAIL missing or empty input)
 	@$(call hold_expect_failure,no_hold_cells,HOLD_CELL_PATTERN='^no_such_cell$$$$',hold: FAIL no cell matches)
 	@echo "selftest: every bad input failed the hold classes"
+
+# Setup endpoints of each level's final database under SETUP_CLASSES_SLACK_PS, grouped by where
+# their worst path starts and ends, at the slow corner on the flow's extraction
+SETUP_CLASSES_SLACK_PS ?= 0
+setup_classes_session = echo "setup classes: $(1)"; mkdir -p $(HOLD_BUILD); \
+  $(PNR_TABLE_AIM) SETUP_LIBS='$(hold_libs_slow_$(1))' SETUP_DB=$(hold_db_$(1)) SETUP_SPEF=$(hold_spef_$(1)) \
+  SETUP_SDC=$(hold_sdc_$(1)) SETUP_OUT=$(HOLD_BUILD)/setup_$(1).txt SETUP_SLACK_PS=$(SETUP_CLASSES_SLACK_PS) \
+  SETUP_MEMORY_CELL=$(TOP_MEMORY_CELL) $(if $(filter top,$(1)),SETUP_BANK_CELL=$(TOP_BANK_CELL)) \
+  $(PNR) scripts/setup_classes.tcl > $(HOLD_BUILD)/setup_$(1).log 2>&1 \
+  && cat $(HOLD_BUILD)/setup_$(1).txt || { grep '^setup: FAIL' $(HOLD_BUILD)/setup_$(1).log \
+  || tail -5 $(HOLD_BUILD)/setup_$(1).log; false; }
+
+.PHONY: setup-classes
+setup-classes:
+	@status=0; $(foreach level,bank top,{ $(call setup_classes_session,$(level)); } || status=1;) exit $$status

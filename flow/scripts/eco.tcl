@@ -6,6 +6,14 @@ set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS
 
 # Slack before
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(SCRIPTS_DIR)/budgets.tcl
+if {[info exists ::env(PORT_REFERENCE_ON_WIRES)] && $::env(PORT_REFERENCE_ON_WIRES)} {
+  write_spef $::env(STAGE_OUT)/before.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_OUT)/before.spef
+  }
+  budgets_on_wires eco
+}
 proc slack_line {when} {
   foreach corner {slow fast} {
     puts [format "eco: %s, %s corner, setup %.1f ps, hold %.1f ps" $when $corner \

@@ -5,6 +5,8 @@ source $::env(SCRIPTS_DIR)/open_corners.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(STAGE_OUT)/$::env(DESIGN).spef
 }
+source $::env(SCRIPTS_DIR)/budgets.tcl
+budgets_on_wires trim
 
 set failed 0
 foreach corner {slow fast} {

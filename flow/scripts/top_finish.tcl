@@ -28,5 +28,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(STAGE_OUT)/$::env(DESIGN).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_OUT)/$::env(DESIGN).spef
 read_spef $::env(STAGE_OUT)/$::env(DESIGN).spef
+source $::env(SCRIPTS_DIR)/budgets.tcl
+budgets_on_wires finish
 source $::env(SCRIPTS_DIR)/report.tcl
 source $::env(SCRIPTS_DIR)/top_report.tcl

@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set corners {slow fast}
 set margin $::env(TRIM_HOLD_MARGIN)
+
+# Hold margins by class of endpoint, where the gap between the flow's extraction and sign-off's
+# was measured to need more or less than the margin above
+set class_margins [expr {[info exists ::env(TRIM_CLASS_MARGINS)] ? $::env(TRIM_CLASS_MARGINS) : {}}]
+set widest_margin [tcl::mathfunc::max $margin {*}[dict values $class_margins]]
 set spef $::env(STAGE_OUT)/$::env(DESIGN).spef
 
 # The timer takes extracted wires only through a SPEF file.
@@ -76,14 +81,60 @@ proc hold_path {pin {corner ""}} {
   return [list $slack $endpoint]
 }
 
-# Endpoints under the margin at either corner
+# Class of an endpoint: the pin itself, then where its worst hold path starts
+array set endpoint_classes {}
+proc endpoint_class {endpoint} {
+  if {[info exists ::endpoint_classes($endpoint)]} {
+    return $::endpoint_classes($endpoint)
+  }
+  set class registers
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    set class output_ports
+  } else {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[info exists ::env(BANK_CELL)] && $reference eq $::env(BANK_CELL)} {
+      set class bank_pins
+    } elseif {[info exists ::env(MEMORY_CELL)] && $reference eq $::env(MEMORY_CELL)} {
+      set class memory_pins
+    } elseif {[lindex [split $endpoint /] end] eq "SI"} {
+      set class scan_inputs
+    } else {
+      set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+      if {$path ne ""} {
+        set start [get_full_name [get_property $path startpoint]]
+        if {[string first / $start] < 0 && [get_ports -quiet $start] ne ""} {
+          set class input_ports
+        }
+      }
+    }
+  }
+  set ::endpoint_classes($endpoint) $class
+  return $class
+}
+
+proc endpoint_margin {endpoint} {
+  if {![dict size $::class_margins]} {
+    return $::margin
+  }
+  set class [endpoint_class $endpoint]
+  if {[dict exists $::class_margins $class]} {
+    return [dict get $::class_margins $class]
+  }
+  return $::margin
+}
+
+# Endpoints under their margin at either corner
 proc narrow_endpoints {} {
   set found {}
   foreach corner $::corners {
-    with_output_to_variable text {report_checks -path_delay min -scene $corner -slack_max $::margin \
+    with_output_to_variable text {report_checks -path_delay min -scene $corner -slack_max $::widest_margin \
       -group_path_count 100000 -endpoint_path_count 1 -format end}
-    foreach {line endpoint} [regexp -all -inline -line {^(\S+) \([^)]*\)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+ \(} $text] {
-      dict set found $endpoint 1
+    foreach {line endpoint slack} [regexp -all -inline -line \
+        {^(\S+) \([^)]*\)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+) \(} $text] {
+      if {![dict size $::class_margins] || $slack < [endpoint_margin $endpoint]} {
+        dict set found $endpoint 1
+      }
     }
   }
   return [dict keys $found]
@@ -167,6 +218,7 @@ proc choose {cells masters} {
       continue
     }
     lassign $worst bound endpoint
+    set wanted [endpoint_margin $endpoint]
     set fits 1
     set known 1
     foreach corner $::corners {
@@ -176,14 +228,14 @@ proc choose {cells masters} {
         break
       }
       set slack($corner) $bound
-      if {$bound - $delay($corner) < $::margin} {
+      if {$bound - $delay($corner) < $wanted} {
         set slack($corner) [lindex [hold_path $pin $corner] 0]
       }
       if {$slack($corner) eq ""} {
         set known 0
         break
       }
-      if {$slack($corner) - $delay($corner) < $::margin} {
+      if {$slack($corner) - $delay($corner) < $wanted} {
         set fits 0
       }
     }
@@ -208,8 +260,8 @@ proc choose {cells masters} {
     foreach entry [lrange $masters $index+1 end] {
       lassign $entry quicker quicker_mean
       set share [expr {1 - $quicker_mean / $mean}]
-      if {$slack(fast) - $share * $delay(fast) >= 2 * $::margin
-          && $slack(slow) - $share * $delay(slow) >= 2 * $::margin
+      if {$slack(fast) - $share * $delay(fast) >= 2 * $wanted
+          && $slack(slow) - $share * $delay(slow) >= 2 * $wanted
           && (![llength $best] || $share * $delay(fast) > [lindex $best 2])} {
         set best [list swap $inst [expr {$share * $delay(fast)}] $quicker]
         dict set chosen $endpoint $best
@@ -220,6 +272,8 @@ proc choose {cells masters} {
 }
 
 extracted_timing
+source $::env(SCRIPTS_DIR)/budgets.tcl
+budgets_on_wires trim
 set before [worst_slacks]
 slack_line before $before
 set cells_before [llength [hold_cells]]
