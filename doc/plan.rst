@@ -469,15 +469,15 @@ cap, with 40 ps left as margin. The top's own registers tap the trunk
 closer to the pin, so their branches are delayed to arrive with the banks'
 registers at about 600 ps, within the 120 ps skew.
 
-On the routed design the flat timing script measures less than planned: at
-the slow corner the clock reaches a bank's pin after about 300 ps and its
-registers 155 to 175 ps later, and the insertion to every flop and memory
-over both levels is 442 to 524 ps, a skew of 82 ps. The latest pins are the
-top's four reorder memories, whose clock buffer hangs below a leaf of the
-register tree. At the fast corner the figures are 311 ps and 44 ps. These
-are arrivals midway between early and late, as the tree builds them. With
-the 5% derates applied the other way round to the earliest and the latest
-pin, and no common path removed, the spread is 145 ps at the slow corner.
+On the routed design of release 1.2 the flat timing script measures less
+than planned. At the slow corner the clock reaches a bank's pin after 280 to
+284 ps and the bank's registers 159 to 212 ps later, and the insertion to
+every flop and memory over both levels is 429.3 to 488.7 ps, a skew of
+59.4 ps. At the fast corner the figures are 301.2 ps and 44.0 ps. These are
+arrivals midway between early and late, as the tree builds them, and the
+skew limit is judged on them. With the 5% derates applied the other way
+round to the earliest and the latest pin, and no common path removed, the
+spread is 118.9 ps at the slow corner.
 
 Power grid
 ~~~~~~~~~~
@@ -633,6 +633,129 @@ levels stay within the locked ceilings (66,000 and 70,000). The top's count
 is led by the engine ports (17,400 cells, of which the rejection storage of
 D + C entries takes 9,300), the grant merges (11,300), the completion stage
 (10,900) and the reorder buffer (10,200).
+
+The 1.2 GHz grade
+-----------------
+
+The chip also takes a faster grade of the same block, at 1.2 GHz (period
+833 ps). It is the same RTL with the same benches, cycle for cycle, in the
+same outline, with the same pins, memories, channels, layers and power grid
+plan, so either grade drops into the chip's floorplan. Only the constraints
+and the layout differ. Latency stays nine cycles at every bank, a bank still
+starts one operation a cycle on a hot lock, and the workload's rates per
+1,000 cycles are those of the 1.05 GHz grade, which makes them 14% higher
+per second. The grade is built with ``make GRADE=1200`` into a folder of its
+own, and the 1.05 GHz grade stays the default.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 833 ps in ``func``, with the same 30 ps of setup and 8 ps of
+hold uncertainty. The ``shift`` mode stays at 10 ns. The insertion cap of
+640 ps, the skew limit of 120 ps over both levels, and the 35% SLVT cap are
+unchanged.
+
+The outside delays at the top's ports belong to the neighbours and do not
+scale with the period, so the whole 119 ps that the grade takes away comes
+out of the inside share. The bank keeps the 1.05 GHz grade's split of the
+cycle at its pins (55% outside on inputs, 60% on outputs), since both the
+top's crossing and the bank's own path get shorter in the same proportion,
+and one set of budgets holds for all eight placements.
+
+.. table:: Port budgets of the 1.2 GHz grade in the func mode
+
+   ======================================================  =============  ======  ========
+   Ports                                                   Outside        Inside  Earliest
+   ======================================================  =============  ======  ========
+   bank inputs                                             458 ps (55%)   345 ps  50 ps
+   bank outputs                                            500 ps (60%)   303 ps  0
+   top engine ports                                        380 ps         423 ps  0
+   top traffic manager, dispatcher, reset and test ports   475 ps         328 ps  0
+   ======================================================  =============  ======  ========
+
+The shift mode's budgets are the same as at 1.05 GHz. In the grade's trial
+build (run ``grade-1200-trial``) the bank's worst input path, the grant
+credit into the grant FIFO's credit counter, used 278 ps of its 345 ps, and
+the worst output, ``err_parity``, 224 ps of its 303 ps. The top's worst
+path into a bank pin, a hashed request lane into ``req_data``, had 128 ps
+to spare in the top's own reading, so neither side of the bank's budget is
+the limit.
+
+Where the cycle goes
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.05 GHz layouts of release 1.2, timed at 833 ps, miss by 23 ps in the
+bank and 9 ps at the top by sign-off's reading, and by 33 ps flat. The
+classes that bind, at the slow corner, are these.
+
+.. table:: The worst path classes at 833 ps, slow corner
+
+   =====================================  ================================================  ==============  ==============
+   Class                                  Path                                              Release 1.2     Trial build
+   =====================================  ================================================  ==============  ==============
+   lock pipeline loop                     queue count to P0, P1 lock to P2 and to the        -23.5 ps        +45.6 ps
+                                          memories' enables
+   memory outputs                         NEXT read data to the P2 waiter decision          not binding     +45.6 ps
+   spine crossing                         hashed lane to a bank's ``req_data``               not binding     +127.5 ps
+   reorder buffer from ``tm_ready``       port to the skid buffer's clock gate               -8.8 ps         +39.0 ps
+   =====================================  ================================================  ==============  ==============
+
+The memory path shows where the time goes. The NEXT memory is clocked
+180 ps after the clock pin, its read takes 240 ps (218 ps typical plus the
+10% derate), nine gates of the P2 decision take 270 ps and the flop's setup
+17 ps, against a capture clock 182 ps after the pin, 833 ps later, less
+30 ps of uncertainty. The lock pipeline's loop is all gates, so it closes
+by sizing and Vt. ``tm_ready`` reaches the skid buffer's clock gates, which
+sit high in the tree and are clocked ahead of the registers' mean, so the
+port's 328 ps inside share loses the gate's clock lead as well.
+
+Vt plan
+~~~~~~~
+
+Synthesis and repair may use SLVT up to 35% of the cells, as in the
+1.05 GHz grade, and the repair swaps Vt by slack. Flops and clock cells
+stay LVT. The trial build needed little of it: 0.5% of the bank's and
+4.6% of the top's cells are SLVT.
+
+Static drop at the grade's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power follows the clock. A register file's Liberty power scales with the
+frequency while the specification's 5 mW on each stays, and the logic's
+switching scales too. The top's register files read 9.7 mV (1.38%) at
+1.05 GHz, which scales to about 11.1 mV (1.58%) at 1.2 GHz, over the top's
+1.5% (10.5 mV). Sign-off's drop check read 10.4 mV (1.49%) at the reorder
+buffer's first register file in the trial build, with the grid of the
+1.05 GHz grade, and 8.5 mV on VSS. That is too close to the limit for a
+layout that may move. Most of it lies between the register file's own node
+and the grid, since the standard cells beside it read 6.8 mV. The grade
+therefore doubles the M5 straps over the top's register files (0.12 um at
+1.08 um in place of 2.16 um), which halves the length of M4 pin that the
+current runs along to reach a via. The bank's drop reads 0.51% at the
+grade's power, against its 1.0%.
+
+Hold and skew
+~~~~~~~~~~~~~
+
+The tree is built as in the 1.05 GHz grade. In the trial build the flat
+insertion over both levels was 500.0 ps and the skew 76.2 ps at the slow
+corner, against 488.7 ps and 59.4 ps in release 1.2. The skew is judged on the
+arrivals midway between early and late, as the tree is built. With the 5%
+derates turned against it (the earliest pin's early arrival against the
+latest pin's late one, with no common path removed) the spread is 136.5 ps,
+over the 120 ps, where release 1.2 read 118.9 ps.
+
+Hold at the top is set by the gap between the flow's extraction and
+sign-off's. Sign-off's extraction reads the long upper clock wires 18 to
+30% slower, and the mean arrival about 9 ps later, so a path loses hold
+where its capture branch crosses more of those wires than its launch
+branch or the port budgets' reference pin. On the release 1.2 layout the
+largest drop at the fast corner was 7.9 ps at the engine inputs, 6.1 ps at
+scan inputs, 5.8 ps at the banks' pins and at most 4.1 ps on the other
+classes. The grade's top picks the budgets' reference pin again once the
+extracted wires are loaded, as sign-off does, keeps 9 ps of hold in hand
+at input ports, 7 ps at scan inputs and bank pins, 25 ps at output ports
+and 5 ps elsewhere.
 
 Verification
 ------------

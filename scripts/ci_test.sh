@@ -41,6 +41,13 @@ step "signoff function tsu_bank" signoff_step function_bank signoff/tsu_bank.tom
 step "signoff function tsu_top" signoff_step function_top signoff/tsu_top.toml \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_tsu_top_function
 
+# The 1.2 GHz grade's sign-off configurations against the lock and its design files. Its flow
+# is not run here.
+step "signoff design tsu_bank_1200" signoff_step design_bank_1200 signoff/tsu_bank_1200.toml \
+  --only lock,design --out build/signoff/ci_tsu_bank_1200_design
+step "signoff design tsu_top_1200" signoff_step design_top_1200 signoff/tsu_top_1200.toml \
+  --only lock,design --out build/signoff/ci_tsu_top_1200_design
+
 # The flow at full size through routing and GDS
 step "flow tsu_bank" make bank-gds bank-abstract
 step "flow tsu_top" make top-gds
@@ -78,6 +85,8 @@ step "static drop check fails on bad inputs" make ir-cells-selftest
 step "pin order of the engine edges" make pin-order
 step "pin order check fails on a bad order" make pin-order-selftest
 step "GDS merge check fails on a bad merge" make gds-check-selftest
+step "pins against the release 1.2 references" make pin-compare
+step "pin comparison fails on bad pins" make pin-compare-selftest
 step "latency and hot lock on the RTL and final netlists" make results
 
 echo
