@@ -30,9 +30,19 @@ PIN_ORDER_RST := doc/pin_order_1200.rst
 INSERTION_RST := doc/insertion_1200.rst
 PICTURE_SUFFIX := _1200
 
+# Top: clock tree. The top's clock nets run mostly on M7. An estimate on M5 read the register tree
+# 45 ps and the banks' clock pins 34 ps slower than the routed tree's extraction, so the delay
+# buffers that line the two levels up were placed on a wrong gap, and the levels came out 40 ps
+# apart. On M7 the estimate is within 1 ps and 6 ps of the extraction.
+TOP_CLOCK_WIRE_LAYER := M7
+
 # Top: power grid. The register files' own pins carry their drop to the grid, so the M5 straps over
 # them come twice as close, which halves the run along each M4 pin to a via.
 TOP_MEMORY_STRAP_M5_PITCH := 1.08
+
+# Top: routing. Global routing leaves up to six gcell edges one track over beside the reorder
+# memories, where the doubled straps stand, and the detailed router clears them.
+TOP_ROUTE_OVERFLOW_MAX := 8
 
 # Top: hold after routing. Sign-off's extraction reads the upper clock wires slower than the
 # flow's, and the gap differs by class of endpoint (runs/top-hold-gap.rst). The port budgets'
