@@ -154,3 +154,105 @@ each of them.
        50,000 cycles. A backlog of at most 512 entries then moves the
        release figure by no more than about 10 per 1,000 cycles.
      - ``tsu_tb +test=workload``
+
+The 1.2 GHz grade
+-----------------
+
+The specification's section on the 1.2 GHz grade was read by a reviewer
+who had no part in it, with only the requirements and the 1.05 GHz grade's
+figures beside it. The section then rested on the first trial build, the
+1.05 GHz flow with the grade's constraints, and the reading ran beside the
+first changes to the top's hold stages. Each fault is kept below with its
+fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - With the 5% derates turned against it, the flat clock spread of
+       the trial build is 136.5 ps, over the 120 ps limit, where release
+       1.2 read 118.9 ps. The mid-arrival skew rose from 59.4 to 76.2 ps
+       without a reason given.
+     - serious
+     - The cause was the tree stage's clock wire estimate on M5, which read
+       the top's register tree 45 ps and the banks' pins 34 ps slower than
+       the routed tree on M7, so the two levels came out 40 ps apart. The
+       grade's top estimates its clock wires on M7. The limit stays judged
+       on mid arrivals, and the derated reading is given beside it.
+     - ``make flat-timing GRADE=1200``, runs ``grade-1200-m7-clock`` and
+       the release 1.3 run
+   * - No flat timing of the trial build is given, and flat setup at
+       833 ps on the release 1.2 layouts (-33.3 ps) is worse than either
+       level's own reading, on a path that the level budgets do not bound.
+     - serious
+     - Every grade build is timed flat, and the flat worst path is named
+       (``tm_ready`` into the reorder buffer's skid gates). The gap to the
+       top's own reading was the two levels' clock offset of the previous
+       row and closes with it.
+     - ``make flat-timing GRADE=1200``
+   * - The NEXT memory path's breakdown adds up to 278 ps of slack, not the
+       45.6 ps given, and it rests on a typical-only view without saying so.
+     - moderate
+     - The breakdown counted nine gates at 270 ps where the path has
+       fourteen at 510 ps. Corrected, and marked as an estimate.
+     - bank sign-off ``timing/func/SS/setup.rpt``
+   * - The hold margins rest on the release 1.2 layout alone and sit about
+       1 ps above its drops, so a growth of the gap with the tree would
+       leave engine inputs short.
+     - moderate
+     - The gap was measured on the grade's builds too. It varies from build
+       to build and between classes, and the margins were set from the
+       largest drop over three layouts. The last build still dropped more
+       than its margin at input ports and memory pins, and met hold at
+       sign-off by 1.7 ps. This is written down as a weakness.
+     - ``make hold-gap GRADE=1200`` (Top hold gap by class), top sign-off
+       hold
+   * - The drop scaling takes the whole 9.7 mV up by 14%, though the 5 mW
+       of each register file stays, and the trial figure of 10.4 mV is
+       unexplained against the cells' 6.8 mV. The proposed straps are not
+       measured.
+     - moderate
+     - The scaling takes only the Liberty share up, about 8%, to 10.5 mV.
+       The trial's drop run counted the banks at zero, since the bank's own
+       run was not on the same GDS, and was set aside. With the straps at
+       1.08 um and the banks at 71.8 mW, the register files read 8.8 and
+       7.0 mV and the cells 5.7 and 6.0 mV.
+     - ``make ir-cells GRADE=1200`` on the release 1.3 run
+   * - The banks' own nodes, open at 2.58% and 2.79% at 1.05 GHz, are not
+       mentioned, and rise with the grade's power.
+     - moderate
+     - Listed as the grade's open drop item (``tsu_top_1200:ir``), with the
+       same cause and the grade's figures.
+     - top sign-off ``ir``
+   * - The bank keeps its 55% and 60% split because both sides are said to
+       shrink in proportion, though the spine crossing is wire and does not
+       scale. Only the input side is shown, and the credit input's 278 ps
+       inside contradicts the statement that every bank input goes straight
+       into a register.
+     - moderate
+     - The split is kept on the measured slack of both sides and of the
+       return crossing (143 ps). The statement on the bank's pins now names
+       the grant credits and the request valids, which do not go straight
+       into a register.
+     - top and bank sign-off, ``make setup-classes GRADE=1200``
+   * - The inside column of the grade's budget table is net of the 30 ps of
+       uncertainty, where the 1.05 GHz table's includes it.
+     - minor
+     - The column now counts as at 1.05 GHz, and the text gives the net
+       shares.
+     - none needed
+   * - The grade's hand-off lacks the fast-corner insertion and skew and an
+       insertion report at the engine ports.
+     - minor
+     - Both are given for the grade, and ``make insertion-report
+       GRADE=1200`` writes its own report.
+     - release 1.3 run
+   * - The 1.05 GHz clock section still gives the release 1.0 figures (82
+       and 145 ps skew, 311 ps at the fast corner).
+     - minor
+     - Brought up to release 1.2's figures.
+     - none needed

@@ -97,9 +97,11 @@ merge for the grant output register.
                                 and a counter of four ingress credits.
    ====================  =====  ================================================
 
-Every bank input goes straight into a register and every bank output comes
-straight from one, because the port budgets below leave the bank little of
-the cycle at its pins.
+Every bank output comes straight from a register, and every bank input
+goes straight into one but for the two grant credits, which go through
+their counter's adder, and the request valids, which also enable their
+lane's clock gate. The port budgets below leave the bank little of the
+cycle at its pins.
 
 The arbiter starts nothing while either grant FIFO lacks a free entry
 reserved for the operation, because a release can hand its lock to a waiter
@@ -639,13 +641,14 @@ The 1.2 GHz grade
 
 The chip also takes a faster grade of the same block, at 1.2 GHz (period
 833 ps). It is the same RTL with the same benches, cycle for cycle, in the
-same outline, with the same pins, memories, channels, layers and power grid
-plan, so either grade drops into the chip's floorplan. Only the constraints
-and the layout differ. Latency stays nine cycles at every bank, a bank still
-starts one operation a cycle on a hot lock, and the workload's rates per
-1,000 cycles are those of the 1.05 GHz grade, which makes them 14% higher
-per second. The grade is built with ``make GRADE=1200`` into a folder of its
-own, and the 1.05 GHz grade stays the default.
+same outline, with the same pins, memories, channels and layers, so either
+grade drops into the chip's floorplan. The constraints differ, and at the
+top the layout settings for the register files' straps, the clock wire
+estimate and the hold margins. Latency stays nine cycles at every bank, a bank
+still starts one operation a cycle on a hot lock, and the workload's rates
+per 1,000 cycles are those of the 1.05 GHz grade, 14% more per second. The
+grade is built with ``make GRADE=1200`` into a folder of its own, and the
+1.05 GHz grade stays the default.
 
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
@@ -657,105 +660,127 @@ unchanged.
 
 The outside delays at the top's ports belong to the neighbours and do not
 scale with the period, so the whole 119 ps that the grade takes away comes
-out of the inside share. The bank keeps the 1.05 GHz grade's split of the
-cycle at its pins (55% outside on inputs, 60% on outputs), since both the
-top's crossing and the bank's own path get shorter in the same proportion,
-and one set of budgets holds for all eight placements.
+out of the inside share: 423 ps at the engine ports and 328 ps at the other
+top ports, once the 30 ps of uncertainty is taken off. The bank keeps the
+1.05 GHz grade's split at its pins, 55% of the cycle outside on inputs and
+60% on outputs, one set for all eight placements. Both sides of that split
+have time to spare at 833 ps, so there is no reason to move it. In the
+grade's first trial build (run ``grade-1200-trial``) the bank's worst
+input path, a grant credit through the credit counter's adder, used 278 ps
+of its 345 ps, and the worst output, ``err_parity``, 224 ps of its 303 ps.
+At the top the worst path into a bank pin, a hashed lane into ``req_data``,
+had 128 ps to spare, and the worst path back from a bank output, a dequeue
+pulse into the engine's dequeue register, 143 ps. Both are read by the
+top's own timing through the bank's views.
 
-.. table:: Port budgets of the 1.2 GHz grade in the func mode
+.. table:: Port budgets of the 1.2 GHz grade in the func mode (inside includes the 30 ps of uncertainty)
 
    ======================================================  =============  ======  ========
    Ports                                                   Outside        Inside  Earliest
    ======================================================  =============  ======  ========
-   bank inputs                                             458 ps (55%)   345 ps  50 ps
-   bank outputs                                            500 ps (60%)   303 ps  0
-   top engine ports                                        380 ps         423 ps  0
-   top traffic manager, dispatcher, reset and test ports   475 ps         328 ps  0
+   bank inputs                                             458 ps (55%)   375 ps  50 ps
+   bank outputs                                            500 ps (60%)   333 ps  0
+   top engine ports                                        380 ps         453 ps  0
+   top traffic manager, dispatcher, reset and test ports   475 ps         358 ps  0
    ======================================================  =============  ======  ========
 
-The shift mode's budgets are the same as at 1.05 GHz. In the grade's trial
-build (run ``grade-1200-trial``) the bank's worst input path, the grant
-credit into the grant FIFO's credit counter, used 278 ps of its 345 ps, and
-the worst output, ``err_parity``, 224 ps of its 303 ps. The top's worst
-path into a bank pin, a hashed request lane into ``req_data``, had 128 ps
-to spare in the top's own reading, so neither side of the bank's budget is
-the limit.
+The shift mode's budgets are the same as at 1.05 GHz.
 
 Where the cycle goes
 ~~~~~~~~~~~~~~~~~~~~
 
-The 1.05 GHz layouts of release 1.2, timed at 833 ps, miss by 23 ps in the
-bank and 9 ps at the top by sign-off's reading, and by 33 ps flat. The
-classes that bind, at the slow corner, are these.
+The 1.05 GHz layouts of release 1.2, timed at 833 ps, miss by 23.5 ps in
+the bank and 8.8 ps at the top by sign-off's reading, and by 33.3 ps flat.
+Rebuilt for 833 ps, the layouts meet it. The classes that bind at the slow
+corner are these (sign-off's reading of each level; the trial build is run
+``grade-1200-trial``). At release 1.2 the memory path was not the worst
+path into any of its endpoints, which the loop's own paths were.
 
 .. table:: The worst path classes at 833 ps, slow corner
 
-   =====================================  ================================================  ==============  ==============
-   Class                                  Path                                              Release 1.2     Trial build
-   =====================================  ================================================  ==============  ==============
-   lock pipeline loop                     queue count to P0, P1 lock to P2 and to the        -23.5 ps        +45.6 ps
-                                          memories' enables
-   memory outputs                         NEXT read data to the P2 waiter decision          not binding     +45.6 ps
-   spine crossing                         hashed lane to a bank's ``req_data``               not binding     +127.5 ps
-   reorder buffer from ``tm_ready``       port to the skid buffer's clock gate               -8.8 ps         +39.0 ps
-   =====================================  ================================================  ==============  ==============
+   ===================================  =============================================  ===========  ===========
+   Class                                Worst path                                     Release 1.2  Trial build
+   ===================================  =============================================  ===========  ===========
+   lock pipeline loop                   queue count to P0, P1 lock to P2 and to the     -23.5 ps     +51.0 ps
+                                        memories' enables
+   memory outputs                       NEXT read data to the P2 waiter decision       not worst    +45.6 ps
+   spine crossing                       hashed lane to a bank's ``req_data``           not binding  +127.5 ps
+   reorder buffer from ``tm_ready``     port to the skid buffer's clock gate           -8.8 ps      +39.0 ps
+   ===================================  =============================================  ===========  ===========
 
-The memory path shows where the time goes. The NEXT memory is clocked
-180 ps after the clock pin, its read takes 240 ps (218 ps typical plus the
-10% derate), nine gates of the P2 decision take 270 ps and the flop's setup
-17 ps, against a capture clock 182 ps after the pin, 833 ps later, less
-30 ps of uncertainty. The lock pipeline's loop is all gates, so it closes
-by sizing and Vt. ``tm_ready`` reaches the skid buffer's clock gates, which
-sit high in the tree and are clocked ahead of the registers' mean, so the
-port's 328 ps inside share loses the gate's clock lead as well.
+The memory path shows where the time goes. The NEXT memory's read clock
+arrives 180 ps after the bank's clock pin and its read takes 240 ps (218 ps
+typical plus the 10% derate), so the data leaves it at 420 ps. Fourteen
+gates of the P2 decision take 510 ps and the flop's setup 17 ps. The
+capture clock arrives 182 ps after the pin, 833 ps later, less 30 ps of
+uncertainty and with 7 ps of common path given back, so the path has
+45.6 ps to spare. That figure rests on the register file's typical view and
+is an estimate. The lock pipeline's loop is all gates, and closes by sizing
+and Vt. ``tm_ready`` reaches the skid buffer's clock gates, which are
+clocked ahead of the registers' mean, so the port's inside share also loses
+the gates' clock lead. In the first trial build, flat timing over both
+levels read that path 33 ps worse than the top's own timing, because the
+flat mean arrival takes in the banks' registers, which arrived about 40 ps
+after the top's. With the two levels lined up (Hold and skew, below) the
+two readings agree within 5 ps.
 
 Vt plan
 ~~~~~~~
 
 Synthesis and repair may use SLVT up to 35% of the cells, as in the
 1.05 GHz grade, and the repair swaps Vt by slack. Flops and clock cells
-stay LVT. The trial build needed little of it: 0.5% of the bank's and
-4.6% of the top's cells are SLVT.
+stay LVT. The trial build needed little of it, 0.5% of the bank's cells
+and 4.6% of the top's.
 
 Static drop at the grade's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power follows the clock. A register file's Liberty power scales with the
-frequency while the specification's 5 mW on each stays, and the logic's
-switching scales too. The top's register files read 9.7 mV (1.38%) at
-1.05 GHz, which scales to about 11.1 mV (1.58%) at 1.2 GHz, over the top's
-1.5% (10.5 mV). Sign-off's drop check read 10.4 mV (1.49%) at the reorder
-buffer's first register file in the trial build, with the grid of the
-1.05 GHz grade, and 8.5 mV on VSS. That is too close to the limit for a
-layout that may move. Most of it lies between the register file's own node
-and the grid, since the standard cells beside it read 6.8 mV. The grade
-therefore doubles the M5 straps over the top's register files (0.12 um at
-1.08 um in place of 2.16 um), which halves the length of M4 pin that the
-current runs along to reach a via. The bank's drop reads 0.51% at the
-grade's power, against its 1.0%.
+frequency while the specification's 5 mW on each stays, so a register file
+draws about 8% more. The bank draws 71.8 mW at 833 ps against 66.6 mW, and
+its own drop reads 0.51% against its 1.0%. The top's register files read
+9.7 mV (1.38%) at 1.05 GHz, which scales to about 10.5 mV (1.50%), right at
+the top's limit. Most of that lies between a register file's own node and
+the grid, where the current runs along the M4 pins to the nearest via of
+the M5 straps. The grade therefore doubles those straps over the top's
+register files (0.12 um at 1.08 um in place of 2.16 um). With it, and the
+banks at 71.8 mW, sign-off's drop check read the register files at 8.8 and
+7.0 mV (1.26% and 1.00%) and the worst standard cells at 5.7 and 6.0 mV.
+The banks' own nodes read 2.78% and 3.01%, for the cause given under Power
+grid, so the top's drop item stays open there at this grade too.
 
 Hold and skew
 ~~~~~~~~~~~~~
 
-The tree is built as in the 1.05 GHz grade. In the trial build the flat
-insertion over both levels was 500.0 ps and the skew 76.2 ps at the slow
-corner, against 488.7 ps and 59.4 ps in release 1.2. The skew is judged on the
-arrivals midway between early and late, as the tree is built. With the 5%
-derates turned against it (the earliest pin's early arrival against the
-latest pin's late one, with no common path removed) the spread is 136.5 ps,
-over the 120 ps, where release 1.2 read 118.9 ps.
+The top lines its registers up with the banks' by delay buffers at the
+tree stage, on estimated clock wires. On M5, as in the 1.05 GHz grade, the
+estimate read the top's register tree 45 ps and the banks' clock pins 34 ps
+slower than the routed tree's extraction, since the tree runs mostly on
+M7. The tree stage then read the two levels 13 ps apart, and they came out
+about 40 ps apart, which gave a flat skew of 79.8 ps (139.3 ps with the
+derates turned against it). The grade's top therefore estimates its clock
+wires on M7, which matches the extraction within 1 and 6 ps. In the trial
+build with it (run ``grade-1200-m7-clock``) the flat insertion over both
+levels was 477.8 ps and the skew 58.3 ps at the slow corner, 115.1 ps
+derated, against 488.7, 59.4 and 118.9 ps in release 1.2, and 295.2 ps
+and 47.0 ps at the fast corner. The skew limit is judged on arrivals
+midway between early and late, as the tree is built, and the derated
+reading is given beside it.
 
 Hold at the top is set by the gap between the flow's extraction and
 sign-off's. Sign-off's extraction reads the long upper clock wires 18 to
-30% slower, and the mean arrival about 9 ps later, so a path loses hold
+30% slower, and the mean arrival about 8 ps later, so a path loses hold
 where its capture branch crosses more of those wires than its launch
-branch or the port budgets' reference pin. On the release 1.2 layout the
-largest drop at the fast corner was 7.9 ps at the engine inputs, 6.1 ps at
-scan inputs, 5.8 ps at the banks' pins and at most 4.1 ps on the other
-classes. The grade's top picks the budgets' reference pin again once the
-extracted wires are loaded, as sign-off does, keeps 9 ps of hold in hand
-at input ports, 7 ps at scan inputs and bank pins, 25 ps at output ports
-and 5 ps elsewhere.
+branch or the port budgets' reference pin. The budgets' reference also
+moved. The flow's stages read the constraints before any wire is loaded,
+and picked a register that sign-off's extraction read 7.3 ps later than
+its own pick, which cost the engine inputs that much hold. The grade's top
+therefore reads the constraints again once the extracted wires are loaded.
+The margins of its trim come from the largest drop of each class on the
+release 1.2 layout and two grade builds: 12 ps at bank pins, 10 ps at
+registers and input ports, 9 ps at scan inputs, and 4 ps at memory pins and
+output ports, which lose at most 2 ps. The records are Top hold gap by
+class and 1.2 GHz grade closure.
 
 Verification
 ------------

@@ -167,8 +167,60 @@ No class that touches no port can go without a margin, since the gap comes
 from the clock tree and not from the port budgets. Every class fits under
 less than today's 12 ps. Output ports need none while they keep 27 ps. If
 one ever came near zero it would need about 25 ps, because of how its
-reference pin moves. The stages cannot yet set a margin by class. How many
-of the trim's hold cells smaller margins would save was not measured.
+reference pin moves.
+
+The 1.2 GHz grade
+-----------------
+
+The grade's top builds were measured the same way, each against its own
+sign-off run at 833 ps. In the first trial (``grade-1200-trial``), with
+12 ps everywhere and the budgets' reference picked before any wire, sign-off
+failed hold by 0.5 ps at engine inputs. There the flow's pick was a register
+that sign-off's extraction read 7.3 ps later than sign-off's own pick
+(269.7 against 262.4 ps early at the fast corner), on top of the capture
+branches' 9.6 ps. The grade's top stages therefore read the constraints
+again once the extracted wires are loaded (``PORT_REFERENCE_ON_WIRES``), and
+``make hold-gap`` does the same for the flow's reading when the grade sets
+it. The trim then takes a margin for each class of endpoint
+(``TRIM_CLASS_MARGINS``).
+
+.. table:: Largest fast-corner drop (ps) among endpoints under 40 ps
+
+   ====================  ===========  ===========  ===========  =================  ======
+   Class                 Release 1.2  Trial        Repick       M7 clock estimate  Margin
+   ====================  ===========  ===========  ===========  =================  ======
+   input_ports           7.9          14.5         (old pick)   10.9               10
+   scan_inputs           6.1          7.6          7.6          8.7                9
+   bank_pins             5.8          10.6         10.6         3.9                12
+   other_registers       4.1          8.8          8.8          6.7                10
+   gated_free            3.5          6.2          6.2          6.3                10
+   engine_port_internal  3.1          2.3          2.4          5.3                10
+   memory_pins           3.1          2.0          2.0          10.0               4
+   output_ports          0.6          -4.2         -3.5         3.4                4
+   ====================  ===========  ===========  ===========  =================  ======
+
+The margins were set from the first three columns. The last build, whose
+clock tree is estimated on M7 and came out different, drops more than its
+margin at input ports (10.9 ps) and memory pins (10.0 ps), and sign-off
+reads hold +1.7 ps on an engine input and +5.3 ps at the memory pins. So a
+margin by class follows the tree it was measured on and is no bound for
+another one. The gap comes from the upper clock wires, and each new tree
+shifts it between classes.
+
+.. table:: Top hold cells by class at the fast corner (``make hold-classes``)
+
+   ====================  ===========  ==========  ==========  ==========  =================
+   Class                 Release 1.2  Trial       Repick      Margins     M7 clock estimate
+   ====================  ===========  ==========  ==========  ==========  =================
+   input_ports           3,330        2,938       3,134       3,078       3,135
+   scan_inputs           1,812        1,706       1,014       1,515       1,514
+   other_registers       1,039        1,155       319         701         733
+   gated_free            191          29          1           94          62
+   bank_pins             13           30          18          18          0
+   output_ports          1            6           2           1           0
+   memory_pins           0            0           0           0           7
+   all                   6,386        5,865       4,488       5,407       5,451
+   ====================  ===========  ==========  ==========  ==========  =================
 
 Not checked
 -----------

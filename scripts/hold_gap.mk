@@ -27,6 +27,7 @@ hold_gap_session = echo "hold gap: $(1) corner"; rm -rf $(HOLD_GAP_BUILD)/$(1); 
   HOLD_GAP_SDC=$(TOP_SDC_FUNC) HOLD_GAP_OUT=$(HOLD_GAP_BUILD)/$(1) HOLD_GAP_CLOCK=$(TOP_CLOCK_PORT) \
   HOLD_GAP_MEMORY_CELL=$(TOP_MEMORY_CELL) HOLD_GAP_BANK_CELL=$(TOP_BANK_CELL) \
   HOLD_GAP_PORT_PATTERN='$(HOLD_GAP_PORT_PATTERN)' HOLD_GAP_TEST_CONTROLS=$(HOLD_GAP_TEST_CONTROLS) \
+  HOLD_GAP_REFERENCE_ON_WIRES=$(or $(TOP_PORT_REFERENCE_ON_WIRES),0) \
   $(PNR) scripts/hold_gap.tcl > $(HOLD_GAP_BUILD)/$(1)/session.log 2>&1 \
   && grep -q '^endpoints ' $(HOLD_GAP_BUILD)/$(1)/summary.txt \
   || { rm -f $(HOLD_GAP_BUILD)/$(1)/summary.txt; grep '^hold-gap: FAIL' $(HOLD_GAP_BUILD)/$(1)/session.log \

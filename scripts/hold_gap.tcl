@@ -208,8 +208,17 @@ proc reading_line {name role reference} {
     [mean_clock_arrival $::clock $::corner] $early $late $reference
 }
 
-# Flow's reading: the flow's own extraction and the reference pin that its stages pick
+# Flow's reading: the flow's own extraction and the reference pin that its stages pick, again on
+# the extracted wires where the flow does so
 read_spef $::env(HOLD_GAP_FLOW_SPEF)
+if {[info exists ::env(HOLD_GAP_REFERENCE_ON_WIRES)] && $::env(HOLD_GAP_REFERENCE_ON_WIRES)} {
+  read_sdc $::env(HOLD_GAP_SDC)
+  set flow_reference [lindex [at_mean_arrival $clock] end]
+  if {$flow_reference eq "" || [get_pins -quiet $flow_reference] eq ""} {
+    fail "the SDC's budgets have no reference pin on the extracted wires"
+  }
+  set flow_reference [get_full_name $flow_reference]
+}
 set flow_rows [hold_reading $flow_reference]
 set lines [list [reading_line flow flow_pick $flow_reference]]
 set flow_nearest [nearest_mean]
