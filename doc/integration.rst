@@ -9,13 +9,12 @@ each cluster. Everything an integrator takes is built from the final
 databases of both levels by ``make views`` (below), and nothing generated
 at full size is kept in the repository.
 
-The figures of the views, the pins and the clock on this page come from
-``make views``, ``make pin-order`` and ``make insertion-report`` run on
-2026-12-23 on the final databases of that day, whose inputs are named with their hashes in the generated tables
-(Pin order of the engine edges, Clock insertion at the engine ports) and in
-``build/views/manifest.txt``. The layouts are being rebuilt with a new power
-grid and clock, so the figures will change and must be taken again from the
-new databases.
+The figures of the 1.05 GHz grade on this page come from the build of
+release 1.2, and those of the 1.2 GHz grade from the build of release 1.3,
+by ``make views``, ``make pin-order`` and ``make insertion-report``, whose
+inputs are named with their hashes in the generated tables (Pin order of
+the engine edges, Clock insertion at the engine ports) and in each build's
+``views/manifest.txt``.
 
 Outline and pins
 ----------------
@@ -262,6 +261,50 @@ dropped with an error.
   ``dsp_retire_`` has reported s - 512, so every packet in flight fits the
   reorder buffer's window of 512, and it skips only numbers that no engine
   will complete.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (release 1.3) is the same block at 833 ps. Its outline,
+pins (in place, layer, shape and order), supplies, bank placement, modes,
+reset and scan are those of the 1.05 GHz grade above, so either drops into
+the same chip floorplan. ``make views GRADE=1200`` builds its hand-off into
+``build/1200/views`` in the same form, with the constraints
+``tsu_bank_1200_func.sdc`` and ``tsu_top_1200_func.sdc`` in place of the
+functional ones. ``make pin-compare GRADE=1200`` shows the pins of both
+levels equal to the 1.05 GHz grade's, and ``make insertion-report
+GRADE=1200`` writes Clock insertion at the engine ports for the grade.
+
+.. table:: Port budgets of the 1.2 GHz grade in the func mode
+
+   =======================================  ============  ======  ===================================================
+   Ports                                    Outside       Inside  Constraints
+   =======================================  ============  ======  ===================================================
+   bank inputs, all eight placements        458 ps (55%)  375 ps  ``flow/sdc/tsu_bank_1200_func.sdc``, minimum 50 ps
+   bank outputs, all eight placements       500 ps (60%)  333 ps  ``flow/sdc/tsu_bank_1200_func.sdc``
+   top engine ports (``eng_*``)             380 ps        453 ps  ``flow/sdc/tsu_top_1200_func.sdc``
+   top ``tm_*``, ``dsp_*``, reset and test  475 ps        358 ps  ``flow/sdc/tsu_top_1200_func.sdc``
+   =======================================  ============  ======  ===================================================
+
+The engines' and the other neighbours' outside shares are theirs and do
+not change with the grade. The shift mode is the 1.05 GHz grade's.
+
+.. table:: Clock of the 1.2 GHz grade over both levels, functional mode (release 1.3 build)
+
+   ======  ==============  ======  ===============
+   Corner  Insertion, ps   Skew    Skew, derated
+   ======  ==============  ======  ===============
+   slow    419.5 to 477.8  58.3    115.1
+   fast    248.2 to 295.2  47.0    80.5
+   ======  ==============  ======  ===============
+
+At the workload the grade's top draws 660.0 mW, of which the banks take
+8 x 71.8 mW, about 9% more current from the chip's grid than the 1.05 GHz
+grade. Flat timing over both levels gives setup slack of +32.9 ps at the
+slow corner and hold slack of +5.3 ps at the fast corner. The grade's
+open items are those of the 1.05 GHz grade, with its own figures: the
+top's drop at the banks' nodes reads 2.78% and 3.01%, and the routed bank 62.65%
+against 62%.
 
 Views and how they are built
 ----------------------------

@@ -1,6 +1,167 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Arugula-TSU adds a 1.2 GHz grade of the block (period
+833 ps) that drops into the same chip floorplan. It rests on commit
+1937227. Its sign-off run was made by ``make signoff GRADE=1200
+SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder,
+and added the grade's rows to ``runs/signoff.csv`` and its lines to
+``runs/excerpts/``. Later commits change the scan shift self-test's expected message (below), documents, records and the layout pictures, drawn from the same layouts. The RTL and the benches under ``tb/`` are
+those of release 1.2, and the 1.05 GHz grade's layouts are unchanged, so
+its release 1.2 figures stand (below).
+
+What the grade is
+~~~~~~~~~~~~~~~~~
+
+The same RTL, cycle for cycle, in the same outline, with the same pins,
+memories, channels and layers. ``make GRADE=1200`` builds it into
+``build/1200`` with its own constraints, sign-off configurations
+(``tsu_bank_1200``, ``tsu_top_1200``) and the settings of
+``flow/grade_1200.mk``. The outside port delays stay 380 ps at the engine
+ports and 475 ps at the others, so the top's inside share falls by the
+whole 119 ps. The bank keeps its 55% and 60% split, now 458 and 500 ps.
+Latency, the hot-lock rate and the workload's rates per 1,000 cycles are
+those of the 1.05 GHz grade, 14% more per second.
+
+What changed
+~~~~~~~~~~~~
+
+Nothing in the RTL. Release 1.2's layouts timed at 833 ps missed by
+23.5 ps in the bank and 8.8 ps at the top, all of it logic inside a cycle,
+and rebuilt for the period both levels met it (1.2 GHz grade closure). The
+grade's own settings are these.
+
+* The top's stages after routing read the constraints again once the
+  extracted wires are loaded, so that the port budgets count from a
+  register picked as sign-off picks it. Picked before any wire, the
+  reference cost the engine inputs 7.3 ps of hold at sign-off, and the
+  first trial failed hold by 0.5 ps.
+* The top's hold trim keeps a margin for each class of endpoint, from the
+  gap between the flow's extraction and sign-off's measured on three
+  layouts (``make hold-gap``): 12 ps at bank pins, 10 ps at registers and
+  input ports, 9 ps at scan inputs and 4 ps at memory pins and output
+  ports, in place of 12 ps everywhere.
+* The top estimates its clock wires on M7, where the routed tree runs.
+  On M5 the estimate read the top's registers 45 ps and the banks' pins
+  34 ps late, and the two levels came out 40 ps apart after routing.
+* The top's register files get M5 straps at 1.08 um in place of 2.16 um,
+  which takes their drop from about 10.5 mV at the grade's power to
+  8.8 and 7.0 mV. Global routing may then leave up to eight gcell edges one track
+  over beside them, which the detailed router clears.
+
+Shared scripts take these as options, and the 1.05 GHz grade does not set
+them. Rebuilt from commit 1937227 in an empty folder, the 1.05 GHz grade's
+final DEFs, netlists, parasitics, GDS, LEF and Liberty views are byte for
+byte those of release 1.2. New checks and tools: ``make pin-compare``
+(the pins of both levels against references from release 1.2, with a
+self-test), ``make hold-gap`` and ``make setup-classes``.
+
+.. table:: The two grades
+
+   ===========================================  ============  ============
+   Figure                                       1.05 GHz      1.2 GHz
+   ===========================================  ============  ============
+   release                                      1.2           1.3
+   bank setup slack, slow (sign-off)            +95.5 ps      +45.6 ps
+   bank hold slack, fast (sign-off)             +4.8 ps       +4.7 ps
+   bank cells, routed                           14,692        15,330
+   bank utilization, placed / routed            61.6 / 62.0%  62.0 / 62.7%
+   bank power, workload                         66.64 mW      71.78 mW
+   bank static drop                             0.47%         0.51%
+   top setup slack, slow (sign-off)             +110.2 ps     +33.7 ps
+   top hold slack, fast (sign-off)              +5.8 ps       +1.7 ps
+   top hold cells                               6,386         5,451
+   top cells, routed                            80,304        81,052
+   flat setup slack, slow                       +85.7 ps      +32.9 ps
+   flat hold slack, fast                        +5.0 ps       +5.3 ps
+   clock insertion, slow                        488.7 ps      477.8 ps
+   clock skew, slow (derated)                   59.4 (118.9)  58.3 (115.1)
+   SLVT, bank / top                             0.3 / 1.7%    0.5 / 4.3%
+   top power, workload                          609.6 mW      660.0 mW
+   top drop at the banks' nodes                 2.58%, 2.79%  2.78%, 3.01%
+   mutants caught, top                          29 and 19     29 and 19
+   top's whole sign-off run                     144 min       123 min
+   ===========================================  ============  ============
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The grade's bank, ``tsu_bank_1200``, gives SIGNOFF PASS in the whole run
+(28 checks passed, the rest not applicable), and again in ``signoff run
+signoff/tsu_bank_1200.toml --release`` on the same build with its own
+``--out`` (29 checks). Setup slack is +45.6 ps at the slow corner, on the
+NEXT memory's read into P2, and hold slack +4.7 ps at the fast corner. The
+static drop is 0.51% against its 1.0% and the workload power 71.78 mW. Its
+mutant check caught 30 of 30 and 20 of 20, and coverage is 100% of lines
+and branches.
+
+The grade's top, ``tsu_top_1200``, is not signed off. Its whole run gives
+SIGNOFF OPEN: 28 checks passed, among them slack, drc, lvs, routing,
+gatesim, power, mutants (29 of 30 and 19 of 20, survivors 7 and 99 as at
+1.05 GHz), coverage (100% of lines and branches) and the timing audits
+behind clocks, constrained, sdc and exceptions, and ir is open on its
+pending row, whose figures are the run's own. Setup slack is +33.7 ps at
+the slow corner, from ``dsp_skip_valid`` to a clock gate of the reorder
+buffer, and hold slack +1.7 ps at the fast corner, on an engine input. The
+workload draws 660.0 mW and gives 7,660.8 lock operations and 1,000
+releases per 1,000 cycles, with latency 9 to 9 cycles. The top's run took
+about 123 minutes at ``-j 8`` and the whole ``make GRADE=1200 signoff``
+2 hours 18 minutes. No ``--release`` run was made at the top, since an
+item is open there.
+
+The project's own checks pass on the same build, each beside a self-test
+that fails on a bad input: flat timing 20 of 20 (setup +32.9 ps, hold
++5.3 ps, insertion 477.8 ps, skew 58.3 ps), SLVT 0.5% and 4.3%, every scan
+chain shifted, reset from an unknown state, the floorplan and scan checks,
+the static drop at the top's standard cells (5.7 and 5.8 mV) and register
+files (8.8 and 7.0 mV, 1.26% and 1.00%), the pin order, the pins against
+release 1.2's (638 and 2,144 items), the GDS merge, and the latency and
+hot-lock runs on the RTL and the final netlists (0 of 31 rows missed). The
+scan shift self-test of that run failed on its own expected message: in
+this bank the hundredth scan flop, whose SI the bad copy ties low, heads a
+chain, and the trace reported the cut at ``scan_in`` where the self-test
+looked for it after an element. The check failed the bad copy as it
+should. Commit 1eea291 lets the self-test take either place of the cut, and
+on the same build it passes at both grades. The final DEFs of both levels
+are the same files as those of the build ``grade-1200-m7-clock``, from which
+the open items' figures were taken before the run. CI on a clean clone of
+commit 1937227, beside the run, passed 32 steps in 21 minutes.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - The grade's top static drop (sign-off's ``ir``)
+     - 2.78% on VDD and 3.01% on VSS (19.5 and 21.1 mV) at the banks' nodes, against 1.5%
+     - As at 1.05 GHz, the drop check takes each bank's whole current in at
+       one node at the bank's centre line. Every other supply pin is within
+       1.5% (``make ir-cells GRADE=1200``: register files 8.8 and 7.0 mV, standard cells 5.7 and 5.8 mV).
+   * - The grade's bank utilization after routing
+     - 62.65% against 62% (62.0% placed)
+     - Setup repair at 833 ps takes 638 more cells than at 1.05 GHz, in the
+       outline that both grades share. Not attempted further.
+   * - The 1.05 GHz grade's items
+     - as in release 1.2
+     - The top's drop at the banks' nodes was run again on the release 1.2
+       layout, with the same figures (2.58% and 2.79%) and cause.
+
+Weaknesses found along the way: the top's hold margins by class follow the
+tree they were measured on, and the release layout drops more than its
+margin at input ports (10.9 ps against 10) and memory pins (10.0 ps
+against 4), where sign-off reads hold +1.7 ps and +5.3 ps. The derated flat skew of 115.1 ps leaves 4.9 ps to the limit. The
+top's hold of +1.7 ps at sign-off sits on an engine input, where the flow
+read 10 ps. Sign-off's drop check took the banks at zero power in runs
+whose bank run was not on the same GDS, so a grade's top is judged for
+drop only beside its own bank's whole run.
+
 Release 1.2
 -----------
 

@@ -317,6 +317,79 @@ without fill, memories and banks included where placed.
      - 0
      - 82,929 (71.9%)
 
+   * - release-1.2-at-833
+     - both
+     - sign-off slack at 833 ps
+     - bank -23.5, top -8.8, flat -33.3 (sign-off)
+     - bank -291.4
+     - +4.8, +5.8 (sign-off)
+     - not run
+     - not run
+     - as release-1.2
+   * - grade-1200-trial
+     - both
+     - final, sign-off slack
+     - bank +45.6, top +39.0 (sign-off)
+     - 0
+     - bank +4.7, top -0.5 (sign-off)
+     - 0
+     - 0
+     - bank 5,137.4 (62.7%), top 82,914 (71.9%)
+   * - grade-1200-repick
+     - tsu_top
+     - final, sign-off slack
+     - +39.5 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 0
+     - 0
+     - 82,828 (71.8%)
+   * - grade-1200-straps
+     - tsu_top
+     - final, sign-off slack and drop
+     - +24.5 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 1 edge after repair
+     - 0
+     - 82,848 (71.8%)
+   * - grade-1200-margins
+     - tsu_top
+     - final, sign-off slack
+     - +24.0 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 1 edge after repair
+     - 0
+     - 82,905 (71.9%)
+   * - grade-1200-m7-clock
+     - tsu_top
+     - final, sign-off slack
+     - +33.7 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 6 edges after repair, 5 at the last pass
+     - 0
+     - 83,111 (72.0%)
+   * - release-1.3-bank
+     - tsu_bank
+     - whole sign-off, SIGNOFF PASS
+     - +45.6 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 5,137.4 (62.65%)
+   * - release-1.3-top
+     - tsu_top
+     - whole sign-off, SIGNOFF OPEN (ir)
+     - +33.7 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 5 edges
+     - 0
+     - 83,111 (72.0%)
+
 Records
 -------
 
@@ -607,3 +680,34 @@ release-1.2-bank, release-1.2-top
   results 0 of 31 rows missed. CI on a clean clone of commit a1190cb,
   beside this run, passed 28 steps in 1,542 s. The lines are in
   ``runs/excerpts/``.
+
+release-1.2-at-833, grade-1200-trial, grade-1200-repick, grade-1200-straps, grade-1200-margins, grade-1200-m7-clock
+  The 1.2 GHz grade: the release 1.2 layouts timed at 833 ps, then both
+  levels rebuilt with ``make GRADE=1200``, first with the 1.05 GHz flow and
+  then with the top's budgets' reference picked on extracted wires, hold
+  margins by class, doubled M5 straps over the register files and the clock
+  wires estimated on M7. The records are 1.2 GHz grade closure and Top hold
+  gap by class. A rebuild of the 1.05 GHz grade at commit 1937227 in a
+  fresh folder gave final DEFs, netlists, parasitics, GDS, LEF and Liberty
+  views that are byte for byte those of release 1.2.
+
+release-1.3-bank, release-1.3-top
+  ``make signoff GRADE=1200 SIGNOFF_FLAGS=--record`` from a clean checkout
+  of commit 1937227 with an empty build folder. The grade's flow of
+  ``grade-1200-m7-clock``, whose final DEFs the run rebuilt byte for byte.
+  The bank gave SIGNOFF PASS (28 checks) and SIGNOFF PASS (29) under
+  ``--release`` with its own ``--out``: setup +45.6 ps, hold +4.7 ps, drop
+  0.51%, 71.78 mW, mutants 30 of 30 and 20 of 20. The top gave SIGNOFF
+  OPEN, 28 checks passed and ir open on its tool row at 2.78% and 3.01%:
+  setup +33.7 ps, hold +1.7 ps, 660.0 mW, mutants 29 of 30 and 19 of 20,
+  7,660.8 lock operations and 1,000 releases per 1,000 cycles. The top's run
+  took about 123 minutes, and the whole run 2 hours 18 minutes. Cells: bank
+  15,330 with 6 hold cells, top 81,052 with 5,451. The own checks and views
+  passed on the same build but for the scan shift self-test, which failed on
+  its expected message and passed after commit 1eea291: flat timing 20 of 20
+  (+32.9 ps, +5.3 ps, insertion 477.8 ps, skew 58.3 ps, 115.1 ps derated),
+  SLVT 0.5% and 4.3%, every scan chain shifted, reset-x, ir-cells (register
+  files 8.8 and 7.0 mV, cells 5.7 and 5.8 mV), pin order, pin comparison 638
+  and 2,144 items, GDS merge 7 of 7, results 0 of 31 rows missed. CI on a
+  clean clone of commit 1937227, beside this run, passed 32 steps in 1,287 s.
+  The lines are in ``runs/excerpts/``.
