@@ -39,3 +39,7 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; \
 	exit $$missing
+
+# The functional ECO's step that takes a new netlist into a routed design
+PNR_FUNCTIONAL_ECO_HOOK = FUNCTIONAL_ECO_HOOK=tools/hooks/functional_eco.tcl
+PNR_FUNCTIONAL_ECO_HOOK_FILES = tools/hooks/functional_eco.tcl
