@@ -314,8 +314,9 @@ ahead of it. Numbers are always reported in sequence order, and the buffer
 drains at most one entry a cycle.
 
 A completion or a skip outside the window, or onto a filled entry, changes
-nothing. It sets its bit in the error status, and its sequence number is
-kept in register 3.
+nothing. It sets its bit in the error status, and register 3 keeps its
+sequence number when it is the first such error since the last clear (from
+release 1.4, see below).
 
 Configuration registers
 -----------------------
@@ -347,12 +348,20 @@ Configuration registers
      - error sequence
      - read
      - 0
-     - sequence number of the last completion or skip in error
+     - sequence number of the first completion or skip in error since error
+       status bits 4 to 6 were last all clear (from release 1.4, the last one
+       before)
+   * - 4
+     - parity banks
+     - read, write one to clear
+     - 0
+     - bit b is set by a parity error in bank b, and bits 15 to 8 read 0 (from
+       release 1.4)
 
 A write of the sequence base is taken only while the reorder buffer holds no
 entry and no completion is on its way into it, and is answered with an error
 otherwise. A write to a read-only register, or an access to an address above
-3, is answered with an error and changes nothing.
+4 (above 3 before release 1.4), is answered with an error and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -376,20 +385,30 @@ otherwise. A write to a read-only register, or an access to an address above
    * - 7
      - waited request rejected because the thread already had one outstanding
 
-A parity error does not stop the operation that meets it. The bank
-carries out the acquire or release on the lock word and the waiter entry
-as they were read, answers it as that data says, and pulses ``err_parity``,
-which sets bit 2. When the operation changes its lock word, the word is
-written back with fresh parity over the fields as read, so the fault is
-reported once. A lock word that the operation leaves unchanged (a fifth
-hold or a bad release) keeps its fault and is reported again at its next
-read. For example, when the parity bit of the first waiter's NEXT entry is
-inverted, the release still hands the lock to the first waiter, and the
-second waiter becomes the new head. A tail bit inverted in a free lock's
-word is written back by the acquire with fresh parity, and does no harm
-because the next enqueue sets the tail. A fault in a field that the
-operation uses, such as the next context of a NEXT entry, acts on the lock
-as it was read, and only a reset clears the lock table again.
+From release 1.4, register 3 is armed while error status bits 4 to 6 are all
+clear, and reset leaves it at 0 and armed. At an edge where the reorder buffer
+reports an error and bits 4 to 6 are clear once that cycle's write-one-to-clear
+is taken, register 3 takes the error's number. Later errors still set their
+status bits but leave register 3 alone until software clears bits 4 to 6. For
+example, a completion of 0x0812 outside the window and then a skip of 0x0a40
+outside it leave 0x0812 in register 3 with bits 4 and 6 set, and a write of
+0x0050 to register 1 arms register 3 for the next error.
+
+A parity error does not stop the operation that meets it. The bank carries
+out the acquire or release on the lock word and the waiter entry as they
+were read, answers it as that data says, and pulses ``err_parity``, which
+sets bit 2 and, from release 1.4, the bank's bit of register 4. When the
+operation changes its lock word, the word is written back with fresh parity
+over the fields as read, so the fault is reported once. A lock word that the
+operation leaves unchanged (a fifth hold or a bad release) keeps its fault
+and is reported again at its next read. For example, when the parity bit of
+the first waiter's NEXT entry is inverted, the release still hands the lock
+to the first waiter, and the second waiter becomes the new head. A tail bit
+inverted in a free lock's word is written back by the acquire with fresh
+parity, and does no harm because the next enqueue sets the tail. A fault in
+a field that the operation uses, such as the next context of a NEXT entry,
+acts on the lock as it was read, and only a reset clears the lock table
+again.
 
 Requests that meet
 ------------------
@@ -408,6 +427,22 @@ Requests that meet
   one cycle, the one from the lower-numbered engine is first.
 * A skip and a completion for one sequence number in one cycle. The skip is
   taken and the completion is a duplicate.
+* Errors of several completions, or of a skip and completions, in one cycle.
+  Register 3 takes the skip's number, else the number on the lowest write port
+  (sequence number bits 1 to 0), if it is armed (from release 1.4).
+* An error and a write that clears error status bits 4 to 6 in one cycle. The
+  clear is taken first, so the error is the first of the next round. Register
+  3 takes its number, and its status bit is set (from release 1.4).
+* A parity error of bank b and a write that clears bit b of register 4 in one
+  cycle. The bit stays set (from release 1.4).
+* A read of register 1, 3 or 4 in the cycle in which an error reaches the
+  registers. It returns the register as it will be after that cycle, so
+  register 3 gives the new number only if it takes it (from release 1.4,
+  before which register 3 always gave the new number). At the ports, the error
+  of a completion or skip that enters its port register in cycle n meets a
+  configuration access that enters in cycle n + 1, and the parity error of a
+  lock request that enters in cycle n meets one that enters in cycle n + 3,
+  when neither waits on the way.
 * A waiter entry is indexed by context. A context cannot be in two waiter
   lists, because a thread has at most one acquire outstanding.
 
