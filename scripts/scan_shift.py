@@ -77,6 +77,7 @@ def trace(module, blocks):
         net = f"scan_in[{chain}]"
         length = own = inverted = 0
         blocks_met = []
+        order = []
         end = None
         while end is None:
             found = next_element(net, loads, outputs, scan_outs)
@@ -93,6 +94,7 @@ def trace(module, blocks):
                     errors.append(f"chain {chain}: flop {module.instances[index][1]} is met twice")
                     break
                 on_chain.add(index)
+                order.append(module.instances[index][1])
                 length += 1
                 own += 1
                 inverted ^= 1
@@ -107,13 +109,14 @@ def trace(module, blocks):
                 length += block_chain["length"]
                 inverted ^= block_chain["invert"]
                 blocks_met.append(f"{name}/{detail}")
+                order.append(f"{name}/{detail}")
                 net = outputs[index][len(outputs[index]) - 1 - block_chain["scan_out"]]
         if end is None:
             continue
         if end != chain:
             errors.append(f"chain {chain}: ends at scan_out[{end}]")
         chains.append({"scan_in": chain, "scan_out": end, "length": length, "flops": own,
-                       "invert": inverted, "blocks": blocks_met})
+                       "invert": inverted, "blocks": blocks_met, "order": order})
 
     missed = sorted(module.instances[index][1] for index in flops - on_chain)
     if missed:
