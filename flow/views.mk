@@ -7,6 +7,8 @@ VIEWS_TOP := $(VIEWS_BUILD)/$(TOP_DESIGN)
 VIEWS_BANK_SDC_SHIFT := $(BANK_SDC_SHIFT)
 PIN_ORDER_RST ?= doc/pin_order.rst
 INSERTION_RST ?= doc/insertion.rst
+PIN_ORDER_TITLE ?= Pin order of the engine edges
+INSERTION_TITLE ?= Clock insertion at the engine ports
 
 .PHONY: views views-bank views-top gds-check gds-check-selftest pin-order pin-order-selftest insertion-report
 
@@ -146,7 +148,7 @@ $(VIEWS_TOP)/pin_order.sha: scripts/pin_order.py FORCE
 $(VIEWS_TOP)/pin_order.csv: $(VIEWS_TOP)/pin_order.sha
 	@echo "pin order: $(TOP_BUILD)/final/$(TOP_DESIGN).def"
 	@python3 scripts/pin_order.py --def $(TOP_BUILD)/final/$(TOP_DESIGN).def --layers $(TOP_PIN_VER_LAYERS) \
-	  --csv $@ --rst $(PIN_ORDER_RST) --source "the top's final DEF" > $(@D)/pin_order.txt; \
+	  --csv $@ --rst $(PIN_ORDER_RST) --title '$(PIN_ORDER_TITLE)' --source "the top's final DEF" > $(@D)/pin_order.txt; \
 	  status=$$?; grep -v '^PASS' $(@D)/pin_order.txt; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
 pin-order: $(VIEWS_TOP)/pin_order.csv
@@ -189,7 +191,7 @@ $(VIEWS_BUILD)/insertion.csv: $(INSERTION_BUILD)/inputs.sha
 	    || { grep '^flat: FAIL' $(INSERTION_BUILD)/$(corner)/session.log \
 	         || tail -5 $(INSERTION_BUILD)/$(corner)/session.log; exit 1; };)
 	@python3 scripts/insertion_report.py $(addprefix --session $(INSERTION_BUILD)/,$(FLAT_CORNERS)) \
-	  --unit-prefix '$(VIEWS_ENGINE_UNIT)' $(addprefix --input ,$(insertion_inputs)) --csv $@ --rst $(INSERTION_RST) \
+	  --unit-prefix '$(VIEWS_ENGINE_UNIT)' $(addprefix --input ,$(insertion_inputs)) --csv $@ --rst $(INSERTION_RST) --title '$(INSERTION_TITLE)' \
 	  > $(INSERTION_BUILD)/report.txt || { cat $(INSERTION_BUILD)/report.txt; rm -f $@; exit 1; }
 	@tail -1 $(INSERTION_BUILD)/report.txt
 
