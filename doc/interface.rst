@@ -315,8 +315,8 @@ drains at most one entry a cycle.
 
 A completion or a skip outside the window, or onto a filled entry, changes
 nothing. It sets its bit in the error status, and register 3 keeps its
-sequence number when it is the first such error since the last clear (from
-release 1.4, see below).
+sequence number when it is the first such error since error status bits 4 to
+6 were last all clear (from release 1.4, see below).
 
 Configuration registers
 -----------------------
@@ -349,8 +349,8 @@ Configuration registers
      - read
      - 0
      - sequence number of the first completion or skip in error since error
-       status bits 4 to 6 were last all clear (from release 1.4, the last one
-       before)
+       status bits 4 to 6 were last all clear (from release 1.4; up to release
+       1.3 it held the last one)
    * - 4
      - parity banks
      - read, write one to clear
@@ -392,7 +392,24 @@ is taken, register 3 takes the error's number. Later errors still set their
 status bits but leave register 3 alone until software clears bits 4 to 6. For
 example, a completion of 0x0812 outside the window and then a skip of 0x0a40
 outside it leave 0x0812 in register 3 with bits 4 and 6 set, and a write of
-0x0050 to register 1 arms register 3 for the next error.
+0x0050 to register 1 arms register 3 for the next error. While armed,
+register 3 keeps the number it last took (0 after reset), so its value
+belongs to an error only while one of bits 4 to 6 is set.
+
+Software should read register 1, then register 3, and clear bits 4 to 6 by
+writing back the bits it read. An error that arrives between the read and the
+clear keeps its status bit, and register 3 then still holds the earlier
+number and is not armed until that bit is cleared too, so the second error's
+number is not kept. Writing 0x0070 instead re-arms register 3 at once but
+loses the status of such an error. Register 4 is cleared the same way, by
+writing back the bits read, and its bits are cleared apart from error status
+bit 2. A parity error sets bit 2 and the bank's bit of register 4 at the same
+edge. Write data bits 15 to 8 of register 4 are ignored.
+
+Software can tell the releases apart by a read of address 4, which is
+answered with data from release 1.4 and with an error before. Software that
+never clears bits 4 to 6 sees register 3 keep the first error's number from
+release 1.4 on, where it followed the last error before.
 
 A parity error does not stop the operation that meets it. The bank carries
 out the acquire or release on the lock word and the waiter entry as they
@@ -428,8 +445,10 @@ Requests that meet
 * A skip and a completion for one sequence number in one cycle. The skip is
   taken and the completion is a duplicate.
 * Errors of several completions, or of a skip and completions, in one cycle.
-  Register 3 takes the skip's number, else the number on the lowest write port
-  (sequence number bits 1 to 0), if it is armed (from release 1.4).
+  Each reorder buffer write port (sequence number bits 1 to 0) takes one
+  completion a cycle, the lowest engine's, so the errors of one cycle are on
+  different ports. Register 3 takes the skip's number, else the number on the
+  lowest write port, if it is armed (from release 1.4).
 * An error and a write that clears error status bits 4 to 6 in one cycle. The
   clear is taken first, so the error is the first of the next round. Register
   3 takes its number, and its status bit is set (from release 1.4).
@@ -438,11 +457,15 @@ Requests that meet
 * A read of register 1, 3 or 4 in the cycle in which an error reaches the
   registers. It returns the register as it will be after that cycle, so
   register 3 gives the new number only if it takes it (from release 1.4,
-  before which register 3 always gave the new number). At the ports, the error
-  of a completion or skip that enters its port register in cycle n meets a
-  configuration access that enters in cycle n + 1, and the parity error of a
-  lock request that enters in cycle n meets one that enters in cycle n + 3,
-  when neither waits on the way.
+  before which register 3 always gave the new number).
+* Where an access meets an error at the ports (reads and writes alike, so a
+  clear meets the error in the same way). The error of a completion or skip
+  that enters its port register in cycle n meets a configuration access that
+  enters in cycle n + 1, and the parity error of a lock request that enters in
+  cycle n meets an access that enters in cycle n + 3. This holds when the
+  completion waits behind no other completion on its write port, the access
+  behind no other engine's configuration access, and the lock request behind
+  no other request of its bank.
 * A waiter entry is indexed by context. A context cannot be in two waiter
   lists, because a thread has at most one acquire outstanding.
 

@@ -782,6 +782,173 @@ registers and input ports, 9 ps at scan inputs, and 4 ps at memory pins and
 output ports, which lose at most 2 ps. The records are Top hold gap by
 class and 1.2 GHz grade closure.
 
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 changes two configuration registers (the Interface's
+Configuration registers section, rows marked release 1.4). Register 3 keeps
+the first completion or skip in error since error status bits 4 to 6 were
+last all clear, and the new register 4 holds a sticky parity error bit for
+each bank. The released tops of both grades are frozen, so the change is
+made as a functional ECO on each grade's final top database, the way a block
+is changed once its layout is signed off. The bank, its views and its
+sign-off stay as released.
+
+Sources and start
+~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/`` and the flow stay as they are, so make still rebuilds the
+released databases of both grades. The change is the patch
+``eco/release-1.4.patch``, which ``make eco-sources`` applies to copies in
+``build/eco/src``. Of the RTL only ``tsu_cfg`` changes, and the reference
+model and the top bench change with it. The ECO stage first checks the start
+(the top's synthesized netlist and its final database, DEF, netlist and GDS)
+against the digests in ``runs/eco/start_1050.sha256`` and
+``runs/eco/start_1200.sha256``, and stops on any difference. The flow
+writes every one of these files byte for byte the same from an empty build
+folder, which CI shows on each run at 1.05 GHz.
+
+The cone
+~~~~~~~~
+
+The patched RTL goes through the top's own synthesis, which infers no
+clock gate, so the new registers have none. Of the 93 registers of
+``u_cfg`` in the new netlist, 51 keep their next state, 34 change
+(``error_seq``, all 16 bits, and ``answer_word`` bits 0 to 15, 21 and 22,
+since address 4 now reads data) and 8 are new (``parity_banks``). A
+register's next state counts as unchanged when its D function gives the
+same values as the start's over 1,536 random patterns from the registers'
+names, some at even odds, some with rare ones or zeros, and some with small
+numbers on each bus so that address decodes hit. The new cone then runs
+back from the changed and new registers' D pins to registers, ports, banks
+and any net whose values the start netlist already has. The proofs of
+equivalence settle any match that only looks alike.
+
+.. table:: Cones of the change (``scripts/eco_netlist.py``)
+
+   ===============================================  ========  ========
+   Figure                                           1.05 GHz  1.2 GHz
+   ===============================================  ========  ========
+   New cone cells, without the 8 registers          109       114
+   Nets where the new cone starts                   128       131
+   Old cone cells behind the changed registers      469       499
+   Old cone cells that feed nothing else            92        90
+   ===============================================  ========  ========
+
+The layout tool takes the patched netlist into the routed database. It
+matches the start's cells by name and function, proves its own matches, and
+removes the start cells left without a load (39 at 1.05 GHz and 44 at
+1.2 GHz, fewer than the old cone above, since it reuses more of the start's
+logic). Every start cell is held in place. The new gates are placed beside
+their logic, and each new register ``parity_banks[b]`` beside
+``err_parity[b]``, the registered parity pulse of bank b that it samples.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each new register is clocked from the leaf of the register tree that clocks
+``err_parity[b]``, so the tree's buffers and the other sinks keep their
+places. The layout tool picks a leaf of its own for a new register, and the
+stage moves it back to that one. Each new register joins the scan chain of
+``err_parity[b]`` just ahead of it: ``parity_banks[b]`` takes the chain
+input of ``err_parity[b]`` and drives that input in turn, and takes its scan
+enable from the same buffer tree.
+
+.. table:: Scan chains that take the new registers
+
+   =====  ===================  ======================  ===================
+   Chain  Banks                Flops before and after  End polarity
+   =====  ===================  ======================  ===================
+   3      0, 1 (1.05 GHz)      4,487 and 4,489         kept
+   4      4, 6, 7 (1.05 GHz)   4,487 and 4,490         changed
+   11     5 (1.05 GHz)         4,487 and 4,488         changed
+   12     2, 3 (1.05 GHz)      4,487 and 4,489         kept
+   4      1 to 7 (1.2 GHz)     4,487 and 4,494         changed
+   11     0 (1.2 GHz)          4,487 and 4,488         changed
+   =====  ===================  ======================  ===================
+
+The other chains keep their 4,486 or 4,487 flops. The scan flops have only
+an inverted output, so every flop behind a new one in its chain now loads
+inverted data, and a chain that gains an odd number of flops changes the
+polarity at its output. The scan patterns of each grade must be generated
+again from its ECO netlist, and a shift takes up to 7 more cycles at
+1.2 GHz. ``make eco-chain-compare`` checks that every chain, without the new
+registers, is the start's chain in the same order, and that each new
+register stands just ahead of its neighbour.
+
+Repair
+~~~~~~
+
+Only the paths of the change are repaired. The hold margin is added to the
+constraints' own 8 ps of uncertainty, and it is the largest drop from the
+flow's extraction to sign-off's that the released tree itself shows at the
+fast corner, among endpoints within 40 ps of hold, for the classes of the
+new pins (registers' data pins and scan inputs). On release 1.3's layout
+(``make hold-gap`` on the start) these are 6.7 and 8.7 ps, and the margin
+is 10 ps. At 1.05 GHz the margin is the release's own ECO margin of 12 ps,
+above the 4.1 and 6.1 ps of release 1.2's layout (Top hold gap by class).
+
+The margin is put on the 58 pins that the change rewires (the D pins of the
+34 changed and 8 new registers, and the scan inputs of the 8 new registers
+and of their neighbours) and on any register pin that a new cell drives. The
+flow's repair reads hold more harshly than the trim that made the start, so
+while it runs every other clock pin takes a negative hold uncertainty of
+100 ps in place of the constraints' one, and the other data pins of those
+50 registers are left out of hold repair. Start cells are held and marked
+don't-touch, so repair adds buffers but sizes and removes none of them. The
+price is that repair does not see a start path that the rerouting of a
+neighbour slows. Sign-off's slack over every endpoint, and flat timing over
+both levels, judge those. Setup is repaired to 60 ps at 1.05 GHz and 30 ps
+at 1.2 GHz, below the start's worst slack, so that only the new paths take
+work. The touched nets are then routed incrementally, filled, extracted, and
+the GDS is merged as in the top's flow.
+
+Frozen and goals
+~~~~~~~~~~~~~~~~
+
+The sign-off configurations ``signoff/tsu_top_eco.toml`` and
+``signoff/tsu_top_1200_eco.toml`` include the same locked limits as their
+grade's top, take the patched RTL and bench, and compare the final layout
+with the released one. They keep ports, pin shapes, pin order, outline,
+placement and clock tree. The exceptions are listed by name in
+``runs/eco/frozen_1050.toml`` and ``runs/eco/frozen_1200.toml``, written by
+``make eco-frozen-list`` from the start and final DEFs: the start cells
+removed with the old cones, and the eight new registers as clock sinks. The
+list is refused when a removed cell is none of the old cones' cells that feed
+nothing else or of the buffers on the rewired scan links, or a new sink none
+of the new registers, so a change outside the analysed cones cannot approve
+itself. Logic, base layers and the netlist change by the nature of the ECO
+and are not kept.
+
+The goals follow from the cones. The new cones of 117 and 122 cells
+(registers included), about one hold cell on each of the 58 rewired pins and
+a tenth more for buffers give at most 200 cells added. The old cones that
+feed nothing else and the 8 scan link buffers give at most 100 cells
+removed. Start cells are held and don't-touch, so none may move or be
+resized. The change's own nets (starting, new and removed, about 340) and
+the hold cells' nets (about 120) come to about 460, and with as many
+neighbours that the router moves the bound is 950 nets rerouted. The first
+bounds, taken from the cones alone before any ECO run, were 700 nets and 10
+resized cells. The trial builds then rerouted 724 and 649 nets, and the
+start cells were made don't-touch.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched bench has a run of its own, ``error_capture``, and its
+``errors`` and ``config`` runs follow the new rules. ``error_capture``
+drives every case of the change through the ports: the first error held over
+later ones of every kind, clear and re-arm, a clear in the error's cycle and
+one cycle later, two engines erring in one cycle and a skip with a
+completion, each bank's parity report into register 4 through the error
+injection, a one-bit clear that keeps the others, a clear meeting a report,
+accesses to addresses 2 to 7 and above, reads in the cycle of an error, and
+reset in mid-traffic. Sign-off runs the bench on the patched RTL and on the
+ECO's final netlist, with its mutants and coverage, and proves the final
+netlist equal to the resynthesized patched RTL and to the patched RTL.
+``make eco-equiv`` proves it again with the team's equivalence checker, and
+``make eco-own-checks`` runs the project's own checks on the ECO'd top.
+
 Verification
 ------------
 
@@ -836,44 +1003,46 @@ the top. A figure is printed as a line ``FIGURE name value``.
 
 .. table:: Runs of tsu_tb (``+test=NAME``)
 
-   ================  =======================================================
-   Run               What it drives and checks
-   ================  =======================================================
-   ``workload``      Sixteen threads of every engine take and release
-                     hashed locks without end, and the other sixteen run
-                     the dispatcher's packets of one lock and a completion.
-                     No skips. Gives the activity for power.
-   ``hot_lock``      All 512 contexts on one key.
-   ``latency``       An uncontended acquire on each of the 128 engine and
-                     bank pairs.
-   ``reset``         Reset in mid-traffic and at 5 cycles from a random
-                     state, no port moving before cycle R, a request after
-                     the first credit, a skip in the first cycle of
-                     ``dsp_skip_ready``.
-   ``errors``        Malformed requests of each class, a second waited
-                     request, release and completion errors, each credit on
-                     its own class, and the three parity faults of the bank
-                     bench's run, each read from error status bit 2 and
-                     cleared.
-   ``config``        Every register, the sequence base written with the
-                     buffer empty and not empty, read-only and unused
-                     addresses.
-   ``rob``           Completions out of order, skips, completions outside
-                     the window and onto filled entries, ``tm_ready`` held
-                     low, the dispatcher's window rule.
-   ``backpressure``  One engine's grant credits withheld for a long
-                     interval, then every bank in turn under the lock
-                     traffic of all 512 threads, so that each engine's
-                     queue in it stays full while its head passes every
-                     entry.
-   ``nested``        Aliasing keys, and random nested locks in increasing
-                     (bank, lock index) order under a watchdog.
-   ``answers``       Configuration from every engine at once, hold errors
-                     from every bank at both ends, the bank arbiter's order,
-                     second and third waited requests from every waiting
-                     thread, grant credits run dry with answers held, and
-                     grant FIFOs drained from full.
-   ================  =======================================================
+   ==================  =======================================================
+   Run                 What it drives and checks
+   ==================  =======================================================
+   ``workload``        Sixteen threads of every engine take and release
+                       hashed locks without end, and the other sixteen run
+                       the dispatcher's packets of one lock and a completion.
+                       No skips. Gives the activity for power.
+   ``hot_lock``        All 512 contexts on one key.
+   ``latency``         An uncontended acquire on each of the 128 engine and
+                       bank pairs.
+   ``reset``           Reset in mid-traffic and at 5 cycles from a random
+                       state, no port moving before cycle R, a request after
+                       the first credit, a skip in the first cycle of
+                       ``dsp_skip_ready``.
+   ``errors``          Malformed requests of each class, a second waited
+                       request, release and completion errors, each credit on
+                       its own class, and the three parity faults of the bank
+                       bench's run, each read from error status bit 2 and
+                       cleared.
+   ``config``          Every register, the sequence base written with the
+                       buffer empty and not empty, read-only and unused
+                       addresses.
+   ``rob``             Completions out of order, skips, completions outside
+                       the window and onto filled entries, ``tm_ready`` held
+                       low, the dispatcher's window rule.
+   ``backpressure``    One engine's grant credits withheld for a long
+                       interval, then every bank in turn under the lock
+                       traffic of all 512 threads, so that each engine's
+                       queue in it stays full while its head passes every
+                       entry.
+   ``nested``          Aliasing keys, and random nested locks in increasing
+                       (bank, lock index) order under a watchdog.
+   ``answers``         Configuration from every engine at once, hold errors
+                       from every bank at both ends, the bank arbiter's order,
+                       second and third waited requests from every waiting
+                       thread, grant credits run dry with answers held, and
+                       grant FIFOs drained from full.
+   ``error_capture``   Release 1.4 bench only: registers 3 and 4 in every case
+                       of the Functional ECO section's verification.
+   ==================  =======================================================
 
 .. table:: Figures
 
