@@ -220,7 +220,8 @@ fix and the run that covers it.
        The trial's drop run counted the banks at zero, since the bank's own
        run was not on the same GDS, and was set aside. With the straps at
        1.08 um and the banks at 71.8 mW, the register files read 8.8 and
-       7.0 mV and the cells 5.7 and 6.0 mV.
+       7.0 mV and the cells 5.7 and 6.0 mV in the ``grade-1200-straps``
+       build, and 8.8, 7.0, 5.7 and 5.8 mV in the release 1.3 run.
      - ``make ir-cells GRADE=1200`` on the release 1.3 run
    * - The banks' own nodes, open at 2.58% and 2.79% at 1.05 GHz, are not
        mentioned, and rise with the grade's power.
@@ -256,3 +257,122 @@ fix and the run that covers it.
      - minor
      - Brought up to release 1.2's figures.
      - none needed
+
+The functional ECO of release 1.4
+---------------------------------
+
+The specification's section on the functional ECO and the changed rows of
+the interface were read by a reviewer who had no part in them, with the
+requirements beside them and the trial builds' sign-off figures (setup
++36.0 ps and hold +1.8 ps at the 1.2 GHz top). The reviewer worked the clear
+and an error in one cycle, two errors in one cycle, reset in mid-traffic,
+scan shift through the chains that take the new flops, hold on the new paths
+at 1.2 GHz and the write-one-to-clear race of register 4. Each fault is kept
+below with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - The hold margin of the new paths replaced the constraints' 8 ps of
+       uncertainty at their clock pins instead of adding to it, so the
+       paths kept only 5 ps over it, and 1.05 GHz's 12 ps was not derived.
+     - serious
+     - The margin is now repair's own hold margin over the constraints'
+       uncertainty, and the start's other clock pins get the negative
+       uncertainty in place of theirs. It is the largest drop among
+       endpoints within 40 ps of hold of the new pins' classes on the
+       released tree (10 ps at 1.2 GHz from 8.7 ps, 12 ps at 1.05 GHz above
+       6.1 ps).
+     - release 1.4 sign-off slack, ``make eco-own-checks`` flat timing
+   * - The margin sat on whole registers: ``err_parity[b]`` took both the
+       start's relief and the margin, old fan-in paths were padded, and pins
+       rewired to reused start cells were missed. Repair could also size or
+       remove start cells unseen.
+     - serious
+     - The margin is on the 58 rewired pins that the cone analysis names and
+       on every register pin that a new cell drives. The other data pins of
+       those registers are left out of hold repair, and start cells are
+       don't-touch during repair, with a goal of no resized cell. Start paths
+       that a rerouted neighbour slows are judged by sign-off and flat timing
+       only, as the specification says.
+     - release 1.4 sign-off ``frozen``, ``goals`` and ``slack``
+   * - The frozen exceptions were written from the result, so any removal
+       approved itself, and the goals' bounds were guesses.
+     - serious
+     - ``make eco-frozen-list`` refuses a removed start cell outside the
+       analysed old cones and rewired scan links, and a new clock sink that
+       is no new register. The bounds are derived from the cones, and the
+       change from the first bounds is given.
+     - ``make eco-frozen-list``, sign-off ``frozen`` and ``goals``
+   * - The scan text gave no exact lengths, missed that every flop behind a
+       new one loads inverted data, and the own scan check traces chains
+       anew, so it would pass a wrong stitch.
+     - moderate
+     - The lengths before and after and the polarity are given for each
+       chain, with the need for new patterns at each grade. ``make
+       eco-chain-compare`` checks every chain against the start's, in order,
+       and each new register's place, beside a self-test.
+     - ``make eco-chain-compare`` and its self-test
+   * - Register 3 may hold a number that belongs to no error still shown,
+       when software clears only some of bits 4 to 6.
+     - moderate
+     - The rule is the requirement's. The interface gives software's
+       sequence (read register 1, read register 3, write back the bits read)
+       and what it can still lose, and what register 3 reads while armed.
+     - ``error_capture``
+   * - The reorder buffer paragraph said "since the last clear", against
+       the rule that needs all of bits 4 to 6 clear.
+     - moderate
+     - Brought in line with the rule.
+     - none needed
+   * - Several errors in one cycle were ordered by write port, which could
+       tie between two completions on one port.
+     - moderate
+     - A write port takes one completion a cycle, the lowest engine's, so
+       the errors of one cycle are on different ports. The interface says so.
+     - ``error_capture``, ``rob``
+   * - Where an access meets an error was given only for reads, and the
+       same-edge setting of status bit 2 and register 4, their independent
+       clears and the ignored bits 15 to 8 were not stated.
+     - moderate
+     - A bullet of its own covers reads and writes with the conditions under
+       which nothing waits, and the register text gives the rest.
+     - ``error_capture``
+   * - The specification's ECO section had no verification of its own.
+     - moderate
+     - A subsection lists the bench's cases, the proofs and the own checks.
+     - release 1.4 runs
+   * - The 200 added cells were counted on 42 rewired inputs, where there
+       are 58, and long nets along the spine were not counted.
+     - minor
+     - Recounted on 58 pins. The new registers stand beside their
+       neighbours ``err_parity[b]``, which lie about 20 to 70 um from the
+       read multiplexer of ``u_cfg`` (1.05 GHz trial build), and repair
+       buffers those nets where they need it, inside the bound.
+     - sign-off ``goals``
+   * - The start digests would not match a rebuild, since GDS and databases
+       carry time stamps.
+     - minor
+     - No fix needed: the flow writes them byte for byte the same, as the
+       release 1.3 rebuild showed, and CI's ECO step checks the digests on
+       every run.
+     - CI ``eco tsu_top``, release 1.4 runs
+   * - Clock gating of the new registers was not stated.
+     - minor
+     - Synthesis infers no clock gate, so they have none. The equivalence
+       proofs cover the clocking.
+     - sign-off ``equiv``
+   * - "It changes tsu_cfg only" read as if the bench did not change.
+     - minor
+     - Reworded.
+     - none needed
+   * - Software could not tell the releases apart.
+     - minor
+     - A read of address 4 tells them apart, and the change for software
+       that never clears bits 4 to 6 is stated.
+     - ``config``
