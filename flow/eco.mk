@@ -22,7 +22,7 @@ TOP_ECO_OTHER_HOLD_RELIEF ?= 100
 # Setup margin (ps) of repair, which only the new paths are below
 TOP_FUNCTIONAL_ECO_SETUP_MARGIN ?= 60
 
-.PHONY: eco eco-start eco-start-digests eco-synth eco-netlist eco-layout eco-final eco-frozen-list
+.PHONY: eco eco-start eco-start-digests eco-synth eco-netlist eco-layout eco-final eco-frozen-list eco-picture
 
 # The start is the released database, byte for byte
 $(ECO_BUILD)/start/checked: $(ECO_START_DIGESTS) $(ECO_START_FILES)
@@ -119,3 +119,17 @@ eco-frozen-list: $(ECO_BUILD)/final/$(TOP_DESIGN).def
 	python3 scripts/eco_frozen.py --cones $(ECO_BUILD)/netlist/cones.txt --start $(TOP_BUILD)/final/$(TOP_DESIGN).def \
 	  --final $< --fill $(TOP_FILL_CELLS) \
 	  --command "make eco-frozen-list$(if $(filter 1200,$(GRADE)), GRADE=1200)" --out $(ECO_FROZEN_LIST)
+
+# Layout picture of the ECO'd top with the cells that the ECO added highlighted
+ECO_PICTURE := doc/images/tsu_top$(PICTURE_SUFFIX)_eco.png
+# The configuration registers' corner of the spine, in um, drawn without routing
+ECO_PICTURE_AREA ?= 85 165 185 275
+
+eco-picture: $(ECO_BUILD)/final/$(TOP_DESIGN).def
+	python3 scripts/eco_frozen.py --cones $(ECO_BUILD)/netlist/cones.txt --start $(TOP_BUILD)/final/$(TOP_DESIGN).def \
+	  --final $< --fill $(TOP_FILL_CELLS) --command "make eco-picture" --out $(ECO_BUILD)/picture_frozen.toml \
+	  --added $(ECO_BUILD)/added_cells.txt > /dev/null
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< \
+	  PICTURE_HIGHLIGHT=$(ECO_BUILD)/added_cells.txt PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_RESOLUTION=0.15 \
+	  PICTURE_OUT=$(CURDIR)/$(ECO_PICTURE) \
+	  openroad -gui -exit -no_init -no_splash scripts/picture.tcl > $(ECO_BUILD)/picture.log 2>&1

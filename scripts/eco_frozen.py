@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--fill", nargs="+", required=True, help="filler masters, which are not compared")
     parser.add_argument("--command", required=True, help="the make command that writes the file")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--added", help="file that gets the names of the cells that the ECO added")
     args = parser.parse_args()
 
     allowed, registers = cones(args.cones)
@@ -62,6 +63,9 @@ def main():
     fill = set(args.fill)
     removed = sorted(name for name, master in start.items() if name not in final and master not in fill)
     sinks = sorted(name for name, master in final.items() if name not in start and SINK.match(master))
+    if args.added:
+        added = sorted(name for name, master in final.items() if name not in start and master not in fill)
+        open(args.added, "w").write("\n".join(added) + "\n")
     outside = [name for name in removed if name not in allowed] + [name for name in sinks if name not in registers]
     if outside:
         sys.exit(f"eco-frozen: {len(outside)} changes outside the cone analysis: {' '.join(outside[:8])}")

@@ -29,12 +29,32 @@ foreach {layer color} {M2 #4080ff30 M3 #40ff4030 M4 #ffff4030 M5 #40ffff30 M6 #f
   gui::set_display_controls "Layers/$layer" color $color
 }
 
+# Cells named in a list, such as those that an ECO added, stand out in the first highlight group.
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  set names [open $::env(PICTURE_HIGHLIGHT)]
+  set count 0
+  foreach name [split [string trim [read $names]] "\n"] {
+    select -type Inst -name $name -highlight 0
+    incr count
+  }
+  close $names
+  if {$count == 0} {
+    error "no cell to highlight in $::env(PICTURE_HIGHLIGHT)"
+  }
+}
+
 # Offscreen the window has no useful shape, so the die is given as the area and its width in
 # pixels follows from the resolution. With -resolution alone the GUI writes no image.
 set die [[ord::get_db_block] getDieArea]
 set area {}
 foreach corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
   lappend area [ord::dbu_to_microns $corner]
+}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  set area $::env(PICTURE_AREA)
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
 }
 set width [expr {round(([lindex $area 2] - [lindex $area 0]) / $::env(PICTURE_RESOLUTION))}]
 
