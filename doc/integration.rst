@@ -14,7 +14,8 @@ release 1.2, and those of the 1.2 GHz grade from the build of release 1.3,
 by ``make views``, ``make pin-order`` and ``make insertion-report``, whose
 inputs are named with their hashes in the generated tables (Pin order of
 the engine edges, Clock insertion at the engine ports) and in each build's
-``views/manifest.txt``.
+``views/manifest.txt``. The ECO'd tops of release 1.4 (below) come from
+the release 1.4 builds of commit ad988a6.
 
 Outline and pins
 ----------------
@@ -305,6 +306,61 @@ slow corner and hold slack of +5.3 ps at the fast corner. The grade's
 open items are those of the 1.05 GHz grade, with its own figures: the
 top's drop at the banks' nodes reads 2.78% and 3.01%, and the routed bank 62.65%
 against 62%.
+
+Release 1.4: the configuration registers
+----------------------------------------
+
+Release 1.4 changes the top's configuration registers by a functional ECO
+on the released top of each grade (the specification's Functional ECO of
+release 1.4). Register 3 keeps the sequence number of the first completion
+or skip in error since error status bits 4 to 6 were last all clear, where
+it kept the last one before, and the new register 4 (read, write one to
+clear) holds bit b set by a parity error of bank b. An access to address 4
+is answered with data, where it was an error, so a read of address 4 tells
+the releases apart. The rules, the races and the clear sequence for
+software are in the Interface's Configuration registers section.
+
+Nothing else changes for the chip: outline, pins (``make pin-compare``
+against release 1.2's, 638 bank and 2,144 top items equal), supplies,
+modes, reset, the bank and its views, the latency of 9 cycles at every
+bank and the rates. Each new register is clocked from the leaf of the
+register tree that clocks its neighbour, so no engine port register moved
+and Clock insertion at the engine ports stands. The scan chains that take
+the eight new registers grow by one to seven flops, and every flop behind a
+new one loads inverted data. The test patterns of each grade must be made
+again from its ECO netlist.
+
+.. table:: Scan chains that take the new registers
+
+   =====  ========  ======================  ===================
+   Chain  Grade     Flops before and after  End polarity
+   =====  ========  ======================  ===================
+   3      1.05 GHz  4,487 and 4,489         kept
+   4      1.05 GHz  4,487 and 4,490         changed
+   11     1.05 GHz  4,487 and 4,488         changed
+   12     1.05 GHz  4,487 and 4,489         kept
+   4      1.2 GHz   4,487 and 4,494         changed
+   11     1.2 GHz   4,487 and 4,488         changed
+   =====  ========  ======================  ===================
+
+``make eco-views`` (and ``GRADE=1200``) builds the ECO'd top's hand-off
+into ``build/tsu_top_eco/views`` and ``build/1200/tsu_top_eco/views`` in
+the form of the table below (GDS, LEF, slow and fast Liberty, netlist,
+SPEF and the constraints of both modes), with the bank's released views.
+
+.. table:: The ECO'd top over both levels, functional mode (release 1.4 builds)
+
+   ========  ==========  ==========  ==============  ======  ===============
+   Grade     Setup slow  Hold fast   Insertion slow  Skew    Skew, derated
+   ========  ==========  ==========  ==============  ======  ===============
+   1.05 GHz  +85.7 ps    +5.0 ps     429.3 to 488.7  59.5    118.9
+   1.2 GHz   +32.2 ps    +5.3 ps     419.9 to 478.2  58.3    115.1
+   ========  ==========  ==========  ==============  ======  ===============
+
+At the workload the ECO'd tops draw 609.6 mW and 660.0 mW, as before, and
+their drop reads as in the releases before (Open items). The top's own
+sign-off gives setup +107.0 ps and hold +8.4 ps at 1.05 GHz and +34.0 ps and
++2.2 ps at 1.2 GHz.
 
 Views and how they are built
 ----------------------------

@@ -1,6 +1,117 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Arugula-TSU changes two configuration registers of the top
+by a functional ECO on the released top of each grade. It rests on commit
+ad988a6. Later commits are documents and records. ``rtl/``, ``tb/`` and the
+flow of both grades are those of releases 1.2 and 1.3, so make still
+rebuilds the released databases, and the change lives in
+``eco/release-1.4.patch`` and in the ECO stage ``make eco``.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Register 3 keeps the sequence number of the first completion or skip in
+  error since error status bits 4 to 6 were last all clear, in place of the
+  last one.
+* Register 4 (new, read, write one to clear) has bit b set by a parity
+  error of bank b. An access to address 4 is no longer an error, so a read
+  of it tells the releases apart.
+
+The races, the reset values and the clear sequence are in the Interface's
+Configuration registers section, marked release 1.4. Ports, pins, modes,
+latency, rates, the bank and its views do not change. The scan chains that
+take the eight new registers grow by one to seven flops, and the test
+patterns must be made again (Integration notes, Release 1.4).
+
+How it was made
+~~~~~~~~~~~~~~~
+
+``make eco`` checks the released start against committed digests, applies
+the patch to copies of the sources, synthesizes the patched top, finds the
+changed registers' cones by simulation against the start netlist, and takes
+the new cones into the released routed database with every start cell
+held. The new registers sit beside their neighbours on their clock leaves
+and scan chains, only the new paths are repaired (hold margins of 12 ps and
+10 ps from the released trees), and the change is routed incrementally,
+filled, extracted and merged into GDS, in about two and a half minutes a
+grade. The record is Functional ECO of release 1.4, and a fresh review of
+the change is in the Design review.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.05 GHz
+     - 1.2 GHz
+   * - Run
+     - whole run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+       checkout, 2 hours 56 minutes
+     - whole run stopped by the memory limit after 21 checks, beside the
+       1.05 GHz run, and the other checks run with ``--only`` on the same
+       build
+   * - Verdict of the ECO'd top
+     - SIGNOFF OPEN, 28 passed, ir open on its tool row
+     - none from one run; every check that ran passed but ir, open on its
+       tool row; the four timing audits and the routing check had not ended
+       when the release was recorded
+   * - Frozen (keeps and exceptions)
+     - pass: 136 cells added, 39 removed, 0 resized, 0 moved, 724 nets
+       rerouted
+     - pass: 173 cells added, 44 removed, 0 resized, 0 moved, 649 nets rerouted
+   * - Equivalence with the patched RTL (equiv, rtl, ``make eco-equiv``)
+     - pass
+     - pass
+   * - Setup, slow / hold, fast (sign-off)
+     - +107.0 / +8.4 ps (release 1.2: +110.2 / +5.8)
+     - +34.0 / +2.2 ps (release 1.3: +33.7 / +1.7)
+   * - Flat setup / hold over both levels
+     - +85.7 / +5.0 ps
+     - +32.2 / +5.3 ps
+   * - Power at the workload
+     - 609.6 mW
+     - 660.0 mW
+   * - Drop at the banks' nodes (VDD / VSS)
+     - 2.58% / 2.79%
+     - 2.78% / 3.01%
+   * - Mutants caught (top)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - The bank
+     - final files byte for byte release 1.2's, SIGNOFF PASS (27 passed,
+       lock not applicable in the clone), release 1.2's figures stand
+     - final files byte for byte release 1.3's, SIGNOFF PASS (27 passed,
+       lock not applicable in the clone), release 1.3's figures stand
+
+The project's own checks passed on both ECO'd tops: flat timing 20 of 20
+(insertion 488.7 and 478.2 ps, skew 59.5 and 58.3 ps, 118.9 and 115.1 ps
+derated), SLVT 1.7% and 4.3%, scan shift of all 16 chains, the chain
+comparison with the start (44 of 44), reset-x, ir-cells (register files
+9.7/7.9 and 8.8/7.0 mV, cells 5.2/5.2 and 5.7/5.8 mV), pin order, pin
+comparison (638 and 2,144 items), results (0 of 31 rows missed on the
+patched RTL and the ECO netlists), equivalence with the patched RTL, and the
+views with the GDS check (7 of 7).
+
+Open items
+~~~~~~~~~~
+
+* The drop at the banks' own nodes at both grades (tool rows
+  ``tsu_top_eco:ir`` and ``tsu_top_1200_eco:ir``, the same cause as
+  before).
+* The routed bank's utilization at both grades, as in releases 1.2 and
+  1.3.
+* The 1.2 GHz ECO'd top has no verdict from one whole run, and its timing
+  audits and routing check have not been seen to end. A whole run of
+  ``signoff/tsu_top_1200_eco.toml`` alone takes about two hours.
+* The lock check was not applicable in the release clones, which had no
+  copy of the lock beside them, and passed in runs of its own on both.
+
 Release 1.3
 -----------
 

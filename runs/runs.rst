@@ -389,6 +389,70 @@ without fill, memories and banks included where placed.
      - 5 edges
      - 0
      - 83,111 (72.0%)
+   * - eco-trial-aim
+     - tsu_top (ECO, 1.2 GHz)
+     - ECO take-in and route, full aim
+     - -442.7
+     - not read
+     - +9.5
+     - not read
+     - 0
+     - not read
+   * - eco-trial-margin
+     - tsu_top (ECO, 1.2 GHz)
+     - ECO with 12 ps hold margin everywhere
+     - -541.5 (repair)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+   * - eco-trial-leaves
+     - tsu_top (ECO, 1.2 GHz)
+     - ECO to GDS, the layout tool's own clock leaves
+     - +8.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not read
+   * - eco-trial-setup
+     - tsu_top (ECO, 1.05 GHz)
+     - ECO to GDS, setup margin 25 ps
+     - +33.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - not read
+   * - eco-trial-uncertainty
+     - tsu_top (ECO, 1.2 GHz)
+     - ECO to GDS, margin as a clock pin uncertainty, then 13 ps on pins
+     - +35.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - not read
+   * - release-1.4-eco
+     - tsu_top (ECO, 1.05 GHz)
+     - whole sign-off, SIGNOFF OPEN (ir)
+     - +107.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 82,938 (71.9%)
+   * - release-1.4-eco-1200
+     - tsu_top (ECO, 1.2 GHz)
+     - whole sign-off stopped after 21 checks, the rest with ``--only``
+     - +34.0 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 83,123 (72.1%)
+
 
 Records
 -------
@@ -711,3 +775,28 @@ release-1.3-bank, release-1.3-top
   and 2,144 items, GDS merge 7 of 7, results 0 of 31 rows missed. CI on a
   clean clone of commit 1937227, beside this run, passed 32 steps in 1,287 s.
   The lines are in ``runs/excerpts/``.
+
+eco-trial-aim, eco-trial-margin, eco-trial-leaves, eco-trial-setup, eco-trial-uncertainty
+  Trials of the functional ECO stage on the released tops, on a patched
+  RTL equal in function to the release 1.4 patch. The stage first read
+  timing through the layout tool's full aim, then padded every endpoint to
+  the ECO's hold margin, left the new registers on clock leaves of the
+  layout tool's choosing, repaired setup to 25 ps only, and set the hold
+  margin as a clock pin uncertainty in place of the constraints' own. The
+  record is Functional ECO of release 1.4.
+
+release-1.4-eco, release-1.4-eco-1200
+  ``make signoff SIGNOFF_FLAGS=--record`` and ``make signoff GRADE=1200
+  SIGNOFF_FLAGS=--record``, side by side from two clean checkouts of commit
+  ad988a6 with empty build folders. Both rebuilt the released starts byte
+  for byte (the stage's digests) and the banks byte for byte. At 1.05 GHz
+  the bank gave SIGNOFF PASS (27 passed) and the ECO'd top SIGNOFF OPEN, 28
+  passed and ir open on its tool row: setup +107.0 ps, hold +8.4 ps,
+  609.6 mW, frozen 136 added, 39 removed, 724 nets rerouted, mutants 29 of
+  30 and 19 of 20, 7,660.8 lock operations and 1,000 releases per 1,000
+  cycles, in 2 hours 56 minutes. At 1.2 GHz the bank gave SIGNOFF PASS (27
+  passed); the ECO'd top's whole run was stopped by the machine's memory
+  limit after 21 checks (all passed but ir, open on its tool row: setup
+  +34.0 ps, hold +2.2 ps), and the other checks were run with ``--only`` on
+  the same build (lock, frozen, mutants and drc passed in one run, and bench, placement, frozen, goals and levels in another; the four timing audits (exceptions, clocks, constrained, sdc) and the routing check of the first had not ended when this release was recorded). The own checks passed on both. The lines
+  are in ``runs/excerpts/``.

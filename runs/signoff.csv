@@ -61,3 +61,21 @@ tsu_top_1200,setup_slack_ns,0.033731
 tsu_top_1200,synth_cells,56646
 tsu_top_1200,timed_endpoints,87302
 tsu_top_1200,wire_length_um,1.27573e+06
+tsu_top_eco,bench_hot_lock_ops_per_kcycle,1000
+tsu_top_eco,bench_latency_max_cycles,9
+tsu_top_eco,bench_latency_min_cycles,9
+tsu_top_eco,bench_lock_ops_per_kcycle,7660.8
+tsu_top_eco,bench_releases_per_kcycle,1000
+tsu_top_eco,cell_area_um2,12864.6
+tsu_top_eco,core_area_um2,115358
+tsu_top_eco,die_area_um2,116870
+tsu_top_eco,excepted_endpoints,0
+tsu_top_eco,exceptions,4
+tsu_top_eco,hold_slack_ns,0.008423
+tsu_top_eco,latency_spread_cycles,0
+tsu_top_eco,period_ns,0.952
+tsu_top_eco,power_mw,609.631
+tsu_top_eco,setup_slack_ns,0.106951
+tsu_top_eco,synth_cells,56304
+tsu_top_eco,timed_endpoints,87334
+tsu_top_eco,wire_length_um,1.2973e+06
