@@ -41,7 +41,9 @@
       "+test=rob +seed=1",
       "+test=backpressure +seed=1",
       "+test=nested +seed=1",
-      "+test=answers +seed=1"
+      "+test=answers +seed=1",
+      "+test=error_capture +seed=1",
+      "+test=base_race +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,8 +5,17 @@
 // write ports, selected by sequence number bits 1 to 0, with the lowest engine first on each port,
 // and for the configuration registers, in round-robin order. The winners are registered here as the
 // inputs of the reorder buffer's check stage and of the configuration registers.
+//
+// A write of the sequence base waits BASE_WAIT cycles in the configuration output registers before
+// it is offered, and no other access is taken meanwhile. A completion needs three lane registers to
+// cross the die, so the registers see it only that late. With the wait, a completion that entered
+// its port register up to the cycle in which the write would have been offered without the wait is
+// in the last lane register or further on when cfg_busy is registered for the write. The reorder
+// buffer counts skips from the same cycle on (BASE_WAIT stages into its skip delay).
 
-module tsu_cpl_stage (
+module tsu_cpl_stage #(
+  parameter BASE_WAIT = 4
+) (
   input  wire             clk,
   input  wire             rst_n,
   input  wire             scan_en,
@@ -120,7 +129,13 @@ module tsu_cpl_stage (
     end
   end
 
-  // Configuration, round robin
+  // Configuration, round robin, held while a write of the sequence base waits
+  localparam WAIT_BITS = $clog2(BASE_WAIT + 1);
+  localparam [WAIT_BITS-1:0] WAIT_START = BASE_WAIT;
+
+  reg  [WAIT_BITS-1:0] base_wait;
+  wire                 base_waiting = (base_wait != {WAIT_BITS{1'b0}});
+  wire                 base_ready = (base_wait == {{(WAIT_BITS-1){1'b0}}, 1'b1});
   wire [15:0] cfg_candidate;
   wire [15:0] cfg_win;
   wire        cfg_taken = (cfg_candidate != 16'd0);
@@ -129,7 +144,8 @@ module tsu_cpl_stage (
 
   generate
     for (engine = 0; engine < 16; engine = engine + 1) begin : g_cfg_candidate
-      assign cfg_candidate[engine] = head_valid[engine] & (head[71*engine+69 +: 2] != 2'd0);
+      assign cfg_candidate[engine] = head_valid[engine] & (head[71*engine+69 +: 2] != 2'd0) &
+                                     ~base_waiting;
     end
   endgenerate
 
@@ -156,8 +172,31 @@ module tsu_cpl_stage (
 
   assign pop = completion_win | cfg_win;
 
-  // A completion is on its way while it is staged or in the reorder buffer's check stage.
-  wire completion_busy = (stored_completion != 16'd0) | (rob_write_valid != 4'd0);
+  // A write of the sequence base: type 1, address 0
+  wire cfg_base_write = (cfg_entry[70:69] == 2'd1) & (cfg_entry[39:32] == 8'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      base_wait <= {WAIT_BITS{1'b0}};
+    end else if (cfg_taken & cfg_base_write) begin
+      base_wait <= WAIT_START;
+    end else if (base_waiting) begin
+      base_wait <= base_wait - 1'b1;
+    end
+  end
+
+  // A completion is on its way while it is in the last lane register, staged, or in the reorder
+  // buffer's check stage.
+  wire [15:0] lane_completion;
+
+  generate
+    for (engine = 0; engine < 16; engine = engine + 1) begin : g_lane_completion
+      assign lane_completion[engine] = lane_valid[engine] & (lane_data[71*engine+69 +: 2] == 2'd0);
+    end
+  endgenerate
+
+  wire completion_busy = (lane_completion != 16'd0) | (stored_completion != 16'd0) |
+                         (rob_write_valid != 4'd0);
 
   // Output registers
   always @(posedge clk) begin
@@ -168,7 +207,7 @@ module tsu_cpl_stage (
     end else begin
       cpl_done <= completion_win;
       rob_write_valid <= port_taken;
-      cfg_valid <= cfg_taken;
+      cfg_valid <= (cfg_taken & ~cfg_base_write) | base_ready;
     end
   end
 
@@ -209,7 +248,16 @@ module tsu_cpl_stage (
     cfg_write <= cfg_entry[69];
     cfg_address <= cfg_entry[39:32];
     cfg_data <= cfg_entry[15:0];
-    cfg_busy <= completion_busy;
+  end
+
+  // Registered every cycle, so that a waiting write of the sequence base reads the cycle before its
+  // own
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_busy <= 1'b0;
+    end else begin
+      cfg_busy <= completion_busy;
+    end
   end
 
 endmodule

@@ -6,7 +6,9 @@
 // entry just leaves, a completed one is read from its memory into a three-place output queue whose
 // last place is the tm_ port register. Every entry that leaves is reported on dsp_retire_.
 
-module tsu_rob (
+module tsu_rob #(
+  parameter BASE_WAIT = 4
+) (
   input  wire            clk,
   input  wire            rst_n,
   input  wire            scan_en,
@@ -259,9 +261,12 @@ module tsu_rob (
     end
   end
 
+  // Empty for a write of the sequence base, which the completion stage holds back by BASE_WAIT
+  // cycles: a skip counts from as many stages into its delay on, so that skips and completions block
+  // the write up to the same cycle.
   assign head_seq = head;
   assign empty = (completed == {512{1'b0}}) & (skipped == {512{1'b0}}) &
-                 (skip_stage_valid == {(SKIP_DELAY+1){1'b0}});
+                 (skip_stage_valid[SKIP_DELAY:BASE_WAIT] == {(SKIP_DELAY-BASE_WAIT+1){1'b0}});
 
   // Memories
   // A completion for the number 512 ahead of the head is outside the window until the head has moved,

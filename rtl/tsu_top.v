@@ -478,6 +478,10 @@ module tsu_top (
   );
 
   // Completion stage
+  // A write of the sequence base waits four cycles in the completion stage, so that the completions
+  // that entered their port registers up to its decision without the wait have crossed the die.
+  localparam BASE_WAIT = 4;
+
   wire [3:0]  rob_write_valid;
   wire [63:0] rob_write_seq;
   wire [191:0] rob_write_desc;
@@ -490,7 +494,9 @@ module tsu_top (
   wire [15:0] cfg_data;
   wire        cfg_busy;
 
-  tsu_cpl_stage u_cpl_stage (
+  tsu_cpl_stage #(
+    .BASE_WAIT (BASE_WAIT)
+  ) u_cpl_stage (
     .clk             (clk),
     .rst_n           (south_reset_n),
     .scan_en         (scan_en),
@@ -521,7 +527,9 @@ module tsu_top (
   wire        rob_error_seq_valid;
   wire [15:0] rob_error_seq;
 
-  tsu_rob u_rob (
+  tsu_rob #(
+    .BASE_WAIT (BASE_WAIT)
+  ) u_rob (
     .clk              (clk),
     .rst_n            (south_reset_n),
     .scan_en          (scan_en),

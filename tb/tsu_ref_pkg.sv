@@ -53,6 +53,7 @@ package tsu_ref_pkg;
   localparam int REG_ERROR = 1;
   localparam int REG_BANK_STATUS = 2;
   localparam int REG_ERROR_SEQ = 3;
+  localparam int REG_PARITY_BANKS = 4;
 
   // Words
   typedef struct packed {
@@ -629,14 +630,20 @@ package tsu_ref_pkg;
   // write goes through rob.set_base() only when the buffer is empty and the
   // caller has no completion on its way. set_error(bit) and
   // set_sequence_error(bit, seq) record errors, and bank_status holds the
-  // banks' init_done. The model cannot tell in which cycle an error reaches
-  // the status, so the caller reads it only once the erring requests have
-  // settled.
+  // banks' init_done. A sequence error's number is kept in error_seq only
+  // while status bits 4 to 6 are clear, so several errors of one cycle must
+  // be given in the order the reorder buffer ranks them: a skip first, then
+  // the completions by write port. set_parity_error(bank) sets the bank's
+  // bit of register 4 and status bit 2. The model cannot tell in which
+  // cycle an error reaches the status, so the caller reads it only once the
+  // erring requests have settled. Where a clear meets an error in one
+  // cycle, the clear goes first.
   class tsu_cfg_model;
 
     bit [7:0] error_status;
     bit [15:0] error_seq;
     bit [7:0] bank_status;
+    bit [7:0] parity_banks;
 
     function new();
       reset();
@@ -646,15 +653,26 @@ package tsu_ref_pkg;
       error_status = '0;
       error_seq = '0;
       bank_status = '0;
+      parity_banks = '0;
     endfunction
 
     function void set_error(int index);
       error_status[index] = 1'b1;
     endfunction
 
+    function bit sequence_armed();
+      return error_status[ERR_SKIP:ERR_CPL_WINDOW] == 3'b000;
+    endfunction
+
     function void set_sequence_error(int index, bit [15:0] seq);
+      if (sequence_armed())
+        error_seq = seq;
       error_status[index] = 1'b1;
-      error_seq = seq;
+    endfunction
+
+    function void set_parity_error(int bank_index);
+      error_status[ERR_PARITY] = 1'b1;
+      parity_banks[bank_index] = 1'b1;
     endfunction
 
     function tsu_grant_t access(bit write, int thread, bit [15:0] seq, bit [47:0] key,
@@ -670,14 +688,15 @@ package tsu_ref_pkg;
 
       // Reads
       if (!write) begin
-        if (address > REG_ERROR_SEQ)
+        if (address > REG_PARITY_BANKS)
           return answer;
         answer.kind = KIND_CFG_DATA;
         case (address)
           REG_BASE: answer.tag = rob.head;
           REG_ERROR: answer.tag = {8'h00, error_status};
           REG_BANK_STATUS: answer.tag = {8'h00, bank_status};
-          default: answer.tag = error_seq;
+          REG_ERROR_SEQ: answer.tag = error_seq;
+          default: answer.tag = {8'h00, parity_banks};
         endcase
         return answer;
       end
@@ -689,6 +708,9 @@ package tsu_ref_pkg;
         answer.kind = KIND_CFG_ACK;
       end else if (address == REG_ERROR) begin
         error_status = error_status & ~data[7:0];
+        answer.kind = KIND_CFG_ACK;
+      end else if (address == REG_PARITY_BANKS) begin
+        parity_banks = parity_banks & ~data[7:0];
         answer.kind = KIND_CFG_ACK;
       end
       return answer;

@@ -159,6 +159,12 @@ module tsu_tb;
   bit expect_config [CONTEXTS][EXPECT_SLOTS];
   int expected_total;
 
+  // Configuration answers as last seen, and contexts whose read values a directed case checks
+  // itself, since they meet an error in a cycle that the model cannot see
+  bit [2:0] answer_kind [CONTEXTS];
+  bit [15:0] answer_tag [CONTEXTS];
+  bit own_check [CONTEXTS];
+
   // Waiters as sent, for the order of one engine's acquires on one lock
   int waiting_lock [CONTEXTS];
   int waiting_cycle [CONTEXTS];
@@ -197,6 +203,7 @@ module tsu_tb;
   int skip_head;
   int skip_count;
   int first_skip;
+  int last_skip;
   bit [47:0] first_keys [ENGINES];
   int hot_lock;
   int pool_size;
@@ -254,6 +261,30 @@ module tsu_tb;
   int trace_sent [TRACE_CYCLES];
   int trace_returned [TRACE_CYCLES];
   int trace_grants [TRACE_CYCLES];
+  int fault_bank;
+
+  // A write of the sequence base waits in the completion stage and is decided BASE_DECIDE_CYCLES
+  // after it is sent (uncontended). A completion sent, or a skip taken, up to BASE_BLOCK_CYCLES after
+  // it is applied to the model before the decision; later ones wait in deferred_* until it. Of those
+  // before, a completion sent BASE_BUSY_COMPLETION or more cycles after the write is still on its way
+  // at the decision, and a skip taken BASE_BUSY_SKIP or more cycles after it is still in the skip
+  // delay, so either blocks the write whatever its outcome. Earlier ones block it while their entry
+  // is filled. The bench sends no other configuration access while the write waits, and the model
+  // does not follow a completion that waits in its staging FIFO behind others of its write port.
+  localparam int BASE_BLOCK_CYCLES = 5;
+  localparam int BASE_DECIDE_CYCLES = 10;
+  localparam int BASE_BUSY_COMPLETION = 3;
+  localparam int BASE_BUSY_SKIP = 4;
+  bit base_pending;
+  int base_sent;
+  int base_ctx;
+  bit base_blocked;
+  tsu_request_t base_request;
+  int deferred_engine [$];
+  bit [95:0] deferred_word [$];
+  longint deferred_issue [$];
+  bit deferred_skip [$];
+  bit deferred_legal [$];
 
   // Random numbers of our own, so that every simulator draws the same run
   function automatic bit [31:0] random_word();
@@ -330,6 +361,12 @@ module tsu_tb;
   // Bench state after a reset, common to the engines, dispatcher and traffic manager
   function automatic void reset_bench();
     model.reset();
+    base_pending = 0;
+    deferred_engine.delete();
+    deferred_word.delete();
+    deferred_issue.delete();
+    deferred_skip.delete();
+    deferred_legal.delete();
     tsu_fault_pkg::disarm();
     for (int c = 0; c < CONTEXTS; c++) begin
       program_head[c] = 0;
@@ -347,6 +384,8 @@ module tsu_tb;
       expect_count[c] = 0;
       waiting_lock[c] = -1;
       waiting_cycle[c] = 0;
+      answer_kind[c] = '0;
+      answer_tag[c] = '0;
     end
     for (int id = 0; id < LOCK_IDS; id++)
       lock_waiters[id] = 0;
@@ -379,6 +418,7 @@ module tsu_tb;
     skip_head = 0;
     skip_count = 0;
     first_skip = -1;
+    last_skip = -1;
     offer_held = 0;
     head_wait = 0;
     reported_head = 0;
@@ -466,6 +506,8 @@ module tsu_tb;
     // Configuration answers
     slot = find_expect(ctx, 0, '0);
     if (slot >= 0) begin
+      answer_kind[ctx] = word.kind;
+      answer_tag[ctx] = word.tag;
       if (word.kind != expect_kind[ctx][slot])
         fail($sformatf("engine %0d thread %0d: configuration answer kind %0d tag %h, expected kind %0d tag %h",
                        engine, word.thread, word.kind, word.tag, expect_kind[ctx][slot],
@@ -937,7 +979,6 @@ module tsu_tb;
   // A skip is taken at the coming edge when dsp_skip_ready, as seen now, is high
   function automatic void send_skips();
     bit [15:0] seq;
-    tsu_rob_outcome_e outcome;
     dsp_skip_valid = 1'b0;
     if (!hold_idle_lanes)
       dsp_skip_seq = 16'(random_word());
@@ -950,15 +991,64 @@ module tsu_tb;
       return;
     if (first_skip < 0)
       first_skip = cycle - release_cycle;
+    last_skip = cycle;
+    if (base_pending && cycle - base_sent >= BASE_BUSY_SKIP && cycle - base_sent <= BASE_BLOCK_CYCLES)
+      base_blocked = 1;
+    if (base_pending && cycle - base_sent > BASE_BLOCK_CYCLES) begin
+      deferred_engine.push_back(-1);
+      deferred_word.push_back(96'(seq));
+      deferred_issue.push_back(0);
+      deferred_skip.push_back(1);
+      deferred_legal.push_back(skip_legal[skip_head]);
+    end else begin
+      apply_skip(seq, skip_legal[skip_head]);
+    end
+    skip_head = (skip_head + 1) % SKIP_SLOTS;
+    skip_count--;
+  endfunction
+
+  function automatic void apply_skip(bit [15:0] seq, bit legal);
+    tsu_rob_outcome_e outcome;
     outcome = model.skip(seq);
-    if (skip_legal[skip_head]) begin
+    if (legal) begin
       if (outcome != ROB_OK)
         fail($sformatf("bench: dispatcher skip of %h refused by the model", seq));
       else
         entry_state[int'(seq) % ROB_ENTRIES] = 2;
     end
-    skip_head = (skip_head + 1) % SKIP_SLOTS;
-    skip_count--;
+  endfunction
+
+  // The decision on a waiting write of the sequence base, then the completions and skips held back
+  // behind it, in the order they were sent
+  function automatic void decide_base_write();
+    tsu_grant_t expected;
+    tsu_request_t request;
+    int slot;
+    string problem;
+    expected = model.cfg.access(1'b1, int'(base_request.thread), base_request.seq, base_request.key,
+                                model.rob, base_blocked);
+    slot = find_expect(base_ctx, 0, base_request.seq);
+    if (slot < 0) begin
+      fail("bench: the write of the sequence base has no answer owed");
+    end else begin
+      expect_kind[base_ctx][slot] = expected.kind;
+      expect_tag[base_ctx][slot] = expected.tag;
+    end
+    base_pending = 0;
+    while (deferred_engine.size() > 0) begin
+      if (deferred_skip[0]) begin
+        apply_skip(16'(deferred_word[0]), deferred_legal[0]);
+      end else begin
+        request = deferred_word[0];
+        void'(model.request(deferred_engine[0], request, deferred_issue[0], expected, problem));
+        report(problem);
+      end
+      void'(deferred_engine.pop_front());
+      void'(deferred_word.pop_front());
+      void'(deferred_issue.pop_front());
+      void'(deferred_skip.pop_front());
+      void'(deferred_legal.pop_front());
+    end
   endfunction
 
   function automatic bit have_credit(int engine, bit completion);
@@ -994,6 +1084,8 @@ module tsu_tb;
       else
         any_value = 1;
     end
+    if (own_check[ctx] && request.opcode == OP_CFG_READ)
+      any_value = 1;
 
     // Waiters as sent
     if (request.opcode == OP_ACQUIRE && !tsu_hash::malformed(request) && !model.waiting[ctx]) begin
@@ -1017,8 +1109,41 @@ module tsu_tb;
     end
 
     issue_cycle = cycle + 1 + QUEUE_ENTRY_CYCLES;
-    answered = model.request(engine, request, longint'(issue_cycle), expected, problem);
-    report(problem);
+    if (base_pending && request.opcode == OP_COMPLETE && cycle - base_sent >= BASE_BUSY_COMPLETION &&
+        cycle - base_sent <= BASE_BLOCK_CYCLES)
+      base_blocked = 1;
+    if (base_pending && request.opcode == OP_COMPLETE && cycle - base_sent > BASE_BLOCK_CYCLES) begin
+      // Judged after the write's decision
+      deferred_engine.push_back(engine);
+      deferred_word.push_back(word);
+      deferred_issue.push_back(longint'(issue_cycle));
+      deferred_skip.push_back(0);
+      deferred_legal.push_back(0);
+      answered = 0;
+    end else if ((request.opcode == OP_CFG_WRITE || request.opcode == OP_CFG_READ) &&
+                 !tsu_hash::malformed(request) && !model.waiting[ctx]) begin
+      if (base_pending)
+        fail("bench: a configuration access was sent while a write of the sequence base waits");
+      if (request.opcode == OP_CFG_WRITE && int'(request.key[39:32]) == REG_BASE) begin
+        // Decided in decide_base_write(); the kind owed is set then
+        model.waiting[ctx] = 1;
+        base_pending = 1;
+        base_sent = cycle;
+        base_ctx = ctx;
+        base_blocked = 0;
+        base_request = request;
+        expected.thread = request.thread;
+        expected.tag = request.seq;
+        expected.kind = KIND_ERROR;
+        answered = 1;
+      end else begin
+        answered = model.request(engine, request, longint'(issue_cycle), expected, problem);
+        report(problem);
+      end
+    end else begin
+      answered = model.request(engine, request, longint'(issue_cycle), expected, problem);
+      report(problem);
+    end
 
     if (answered)
       expect_answer(ctx, expected, any_value, expected.kind != KIND_REJECT);
@@ -1198,6 +1323,8 @@ module tsu_tb;
     cycle++;
     track_reset();
     observe();
+    if (base_pending && cycle - base_sent == BASE_DECIDE_CYCLES)
+      decide_base_write();
     if (release_cycle >= 0) begin
       free_buffers();
       step_threads();
@@ -1354,6 +1481,7 @@ module tsu_tb;
     check_credits_home();
     read_register(0, REG_ERROR);
     read_register(0, REG_ERROR_SEQ);
+    read_register(0, REG_PARITY_BANKS);
     read_register(0, REG_BASE);
     settle(8);
     check_credits_home();
@@ -1850,7 +1978,8 @@ module tsu_tb;
       expect_status(spare, 8'h88);
     end
 
-    // A completion outside the window on each write port, its number kept in register 3
+    // A completion outside the window on each write port. Register 3 keeps the first number until
+    // bit 4 is cleared, which we do after the second.
     for (int port = 0; port < 4; port++) begin
       seq = model.rob.head + 16'(ROB_ENTRIES) + 16'(4 + 4 * random_below(8000));
       seq[1:0] = 2'(port);
@@ -1858,6 +1987,8 @@ module tsu_tb;
       inject(engine, request_word(OP_COMPLETE, random_below(THREADS), seq, random_payload()));
       settle(30);
       read_register(spare, REG_ERROR_SEQ);
+      if (port == 1)
+        write_register(spare, REG_ERROR, 32'h0010);
     end
     expect_status(spare, 8'h10);
     credits_home();
@@ -1870,9 +2001,11 @@ module tsu_tb;
   // Parity faults
   // The memory model inverts one stored bit of a bank memory at its next
   // read of the row. The operation that reads it goes ahead on the data as
-  // read, which the model's grants check, and sets error status bit 2.
+  // read, which the model's grants check, and sets error status bit 2 and
+  // the bank's bit of register 4.
   function automatic void arm_fault(int id, string memory, int row, int bit_index);
-    tsu_fault_pkg::arm($sformatf("u_bank_%0d", id / LOCKS), memory, row, bit_index);
+    fault_bank = id / LOCKS;
+    tsu_fault_pkg::arm($sformatf("u_bank_%0d", fault_bank), memory, row, bit_index);
   endfunction
 
   // Lock l's word is half l[0] of row l[9:3] in lock memory l[2:1]
@@ -1882,11 +2015,15 @@ module tsu_tb;
     arm_fault(id, $sformatf("u_lock_memory_%0d", (lock / 2) % 4), lock / 8, 32 * (lock % 2) + field_bit);
   endfunction
 
-  function automatic void fault_met(string what);
+  function automatic void fault_read(string what);
     if (tsu_fault_pkg::fault_armed)
       fail($sformatf("the fault in %s was not read by its operation", what));
     tsu_fault_pkg::disarm();
-    model.cfg.set_error(ERR_PARITY);
+  endfunction
+
+  function automatic void fault_met(string what);
+    fault_read(what);
+    model.cfg.set_parity_error(fault_bank);
   endfunction
 
   task automatic parity_faults(int spare, int owner, int first, int second);
@@ -1935,6 +2072,9 @@ module tsu_tb;
     acquire_alone(second, key_for(id));
     release_lock(second, key_for(id));
     expect_status(spare, 8'h04);
+    read_register(spare, REG_PARITY_BANKS);
+    write_register(spare, REG_PARITY_BANKS, 32'h00FF);
+    read_register(spare, REG_PARITY_BANKS);
 
     $display("SUMMARY parity faults: %0d injected, each read back from error status bit 2 and cleared",
              tsu_fault_pkg::faults_injected - injected);
@@ -1963,6 +2103,7 @@ module tsu_tb;
     read_register(spare, REG_BASE);
     read_register(spare, REG_ERROR);
     read_register(spare, REG_ERROR_SEQ);
+    read_register(spare, REG_PARITY_BANKS);
     read_register(spare, REG_BANK_STATUS);
     wait_init(spare);
 
@@ -2022,19 +2163,21 @@ module tsu_tb;
     read_register(spare, REG_ERROR_SEQ);
     read_register(spare, REG_BANK_STATUS);
 
-    // Read-only registers and addresses above 3
+    // Read-only registers and addresses above 4
     bad_writes[0] = REG_BANK_STATUS;
     bad_writes[1] = REG_ERROR_SEQ;
-    bad_writes[2] = 4;
-    bad_writes[3] = 4 + random_below(250);
+    bad_writes[2] = 5;
+    bad_writes[3] = 5 + random_below(250);
     bad_writes[4] = 255;
-    bad_reads[0] = 4;
-    bad_reads[1] = 4 + random_below(250);
+    bad_reads[0] = 5;
+    bad_reads[1] = 5 + random_below(250);
     bad_reads[2] = 255;
     foreach (bad_writes[i])
       write_register(spare, bad_writes[i], int'(random_word()));
     foreach (bad_reads[i])
       read_register(spare, bad_reads[i]);
+    write_register(spare, REG_PARITY_BANKS, int'(random_word()));
+    read_register(spare, REG_PARITY_BANKS);
     read_register(spare, REG_BASE);
     read_register(spare, REG_ERROR);
     read_register(spare, REG_BANK_STATUS);
@@ -2682,6 +2825,600 @@ module tsu_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Error sequence and parity banks registers
+
+  // Engines and threads of the directed cases. Every word whose cycle matters goes out through an
+  // engine of its own, so that no two of them share a lane or a staging FIFO.
+  localparam int ACQUIRE_ENGINE = 1;
+  localparam int ERROR_ENGINE = 2;
+  localparam int LOW_PORT_ENGINE = 3;
+  localparam int FIRST_READ_ENGINE = 4;
+  localparam int SECOND_READ_ENGINE = 5;
+  localparam int WRITE_ENGINE = 7;
+  localparam int HIGH_PORT_ENGINE = 9;
+  localparam int COMPLETE_THREAD = 27;
+  localparam int TIMED_THREAD = 28;
+  localparam int ACQUIRE_THREAD = 29;
+
+  // Words injected from here on enter their port registers in cycle target
+  task automatic before_cycle(int target);
+    if (cycle >= target)
+      fail($sformatf("bench: cycle %0d has already passed", target));
+    while (cycle < target - 1)
+      tick();
+  endtask
+
+  function automatic void check_sent(int engine, int target);
+    if (inject_cycle[engine] != target)
+      fail($sformatf("bench: engine %0d sent its word in cycle %0d, not in cycle %0d", engine,
+                     inject_cycle[engine], target));
+  endfunction
+
+  function automatic void check_skip_sent(int target);
+    if (last_skip != target)
+      fail($sformatf("bench: the skip was taken in cycle %0d, not in cycle %0d", last_skip, target));
+  endfunction
+
+  task automatic wait_answers(int limit);
+    int start;
+    start = cycle;
+    while (model.locks.owed() > 0 || expected_total > 0 || skip_count > 0 || busy_injecting()) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("answers still owed after %0d cycles", limit));
+        finish_run();
+      end
+    end
+    settle(16);
+  endtask
+
+  function automatic int timed_context(int engine);
+    return context_of(engine, TIMED_THREAD);
+  endfunction
+
+  function automatic bit [95:0] read_word(int address);
+    return request_word(OP_CFG_READ, TIMED_THREAD, 16'(random_word()), config_payload(address, 0));
+  endfunction
+
+  function automatic bit [95:0] write_word(int address, int data);
+    return request_word(OP_CFG_WRITE, TIMED_THREAD, 16'(random_word()), config_payload(address, data));
+  endfunction
+
+  function automatic bit [95:0] complete_word(bit [15:0] seq);
+    return request_word(OP_COMPLETE, COMPLETE_THREAD, seq, random_payload());
+  endfunction
+
+  // A number outside the window on write port `port`, other than the one register 3 holds
+  function automatic bit [15:0] outside_seq(int port);
+    bit [15:0] seq;
+    do begin
+      seq = model.rob.head + 16'(ROB_ENTRIES) + 16'(4 + 4 * random_below(14000));
+      seq[1:0] = 2'(port);
+    end while (seq == model.cfg.error_seq);
+    return seq;
+  endfunction
+
+  // A register read by ctx, which the model checks too
+  task automatic check_register(int ctx, int address, bit [15:0] value, string what);
+    read_register(ctx, address);
+    if (answer_kind[ctx] != KIND_CFG_DATA || answer_tag[ctx] != value)
+      fail($sformatf("%s: register %0d reads kind %0d value %h, expected %h", what, address,
+                     answer_kind[ctx], answer_tag[ctx], value));
+  endtask
+
+  // The answer to a timed read, which the model leaves to the case
+  function automatic void check_timed_read(int engine, int address, bit [15:0] value, string what);
+    int ctx;
+    ctx = timed_context(engine);
+    if (answer_kind[ctx] != KIND_CFG_DATA || answer_tag[ctx] != value)
+      fail($sformatf("%s: register %0d reads kind %0d value %h, expected %h", what, address,
+                     answer_kind[ctx], answer_tag[ctx], value));
+  endfunction
+
+  task automatic check_access(int ctx, bit write, int address, int data, bit [2:0] kind);
+    claim(ctx, 16'(random_word()));
+    push_step(ctx, write ? STEP_CFG_WRITE : STEP_CFG_READ, config_payload(address, data));
+    run_steps(ctx);
+    if (answer_kind[ctx] != kind)
+      fail($sformatf("%s of address %0d answered with kind %0d, expected %0d", write ? "write" : "read",
+                     address, answer_kind[ctx], kind));
+  endtask
+
+  // Errors of each sequence kind, each given time to reach the registers
+  task automatic window_error(int engine, bit [15:0] seq);
+    inject(engine, complete_word(seq));
+    settle(20);
+  endtask
+
+  // The number behind the empty head is completed twice, then the head drains both
+  task automatic duplicate_error(int engine, output bit [15:0] seq);
+    seq = model.rob.head + 16'd1;
+    inject(engine, complete_word(seq));
+    settle(20);
+    inject(engine, complete_word(seq));
+    settle(20);
+    inject(engine, complete_word(model.rob.head));
+    settle(30);
+  endtask
+
+  task automatic sequence_error(int kind, output bit [15:0] seq);
+    case (kind)
+      ERR_CPL_WINDOW: begin
+        seq = outside_seq(random_below(4));
+        window_error(ERROR_ENGINE, seq);
+      end
+      ERR_CPL_DUPLICATE: duplicate_error(ERROR_ENGINE, seq);
+      default: begin
+        seq = outside_seq(random_below(4));
+        queue_skip(seq, 0);
+        settle(20);
+      end
+    endcase
+  endtask
+
+  function automatic string error_name(int kind);
+    case (kind)
+      ERR_CPL_WINDOW: return "a completion outside the window";
+      ERR_CPL_DUPLICATE: return "a completion onto a filled entry";
+      default: return "a skip in error";
+    endcase
+  endfunction
+
+  task automatic first_error_held(int spare);
+    bit [15:0] first;
+    bit [15:0] later;
+    int other;
+
+    // The first error of each kind is kept over later ones of every kind
+    for (int kind = ERR_CPL_WINDOW; kind <= ERR_SKIP; kind++) begin
+      write_register(spare, REG_ERROR, 32'h00FF);
+      sequence_error(kind, first);
+      check_register(spare, REG_ERROR_SEQ, first, $sformatf("first error, %s", error_name(kind)));
+      for (int next = ERR_CPL_WINDOW; next <= ERR_SKIP; next++) begin
+        sequence_error(next, later);
+        check_register(spare, REG_ERROR_SEQ, first, $sformatf("%s after %s", error_name(next),
+                                                               error_name(kind)));
+      end
+    end
+
+    // Each of bits 4 to 6 alone still holds it when the other two are cleared
+    for (int kept = ERR_CPL_WINDOW; kept <= ERR_SKIP; kept++) begin
+      write_register(spare, REG_ERROR, 32'h0070 & ~(32'h1 << kept));
+      for (int step = 1; step <= 2; step++) begin
+        other = ERR_CPL_WINDOW + (kept - ERR_CPL_WINDOW + step) % 3;
+        sequence_error(other, later);
+        check_register(spare, REG_ERROR_SEQ, first, $sformatf("%s with status bit %0d alone set",
+                                                               error_name(other), kept));
+      end
+    end
+
+    // Bits 0, 3 and 7 do not hold it
+    write_register(spare, REG_ERROR, 32'h00FF);
+    inject(ERROR_ENGINE, request_word(OP_RELEASE, 3, 16'(random_word()), key_for(random_below(LOCK_IDS))));
+    inject(ERROR_ENGINE, request_word(OP_CFG_READ, 4, 16'(random_word()), config_payload(REG_BASE, 0)));
+    inject(ERROR_ENGINE, request_word(OP_CFG_READ, 4, 16'(random_word()), config_payload(REG_BASE, 0)));
+    inject(ERROR_ENGINE, malformed_word(OP_RELEASE, 5, 16'(random_word()), key_for(random_below(LOCK_IDS))));
+    wait_answers(400);
+    if (model.cfg.error_status != 8'h89)
+      fail($sformatf("bench: the model holds status %h where the case expects 89", model.cfg.error_status));
+    first = outside_seq(random_below(4));
+    window_error(ERROR_ENGINE, first);
+    check_register(spare, REG_ERROR_SEQ, first, "first error with status bits 0, 3 and 7 set");
+    check_register(spare, REG_ERROR, 16'h0099, "status after a release error, a malformed word, a second request and an error");
+  endtask
+
+  // A completion that enters its port register in cycle c reaches the registers' error inputs seven
+  // edges later, and a configuration access six edges after its own port cycle, so an access sent
+  // in cycle c + 1 meets the error. The first case checks this through the error status, whose read
+  // shows the errors of its own cycle: a status read sent in cycle c must miss bit 4, and one sent
+  // in cycle c + 1 must see it.
+  task automatic read_in_error_cycle(int spare);
+    int c;
+    bit [15:0] first;
+    bit [15:0] later;
+    write_register(spare, REG_ERROR, 32'h00FF);
+
+    first = outside_seq(1);
+    c = cycle + 2;
+    before_cycle(c);
+    inject(ERROR_ENGINE, complete_word(first));
+    inject(FIRST_READ_ENGINE, read_word(REG_ERROR));
+    before_cycle(c + 1);
+    inject(SECOND_READ_ENGINE, read_word(REG_ERROR));
+    wait_answers(400);
+    check_sent(ERROR_ENGINE, c);
+    check_sent(FIRST_READ_ENGINE, c);
+    check_sent(SECOND_READ_ENGINE, c + 1);
+    if (answer_tag[timed_context(FIRST_READ_ENGINE)][ERR_CPL_WINDOW] !== 1'b0)
+      fail("alignment: a status read sent with the completion already shows its error");
+    if (answer_tag[timed_context(SECOND_READ_ENGINE)][ERR_CPL_WINDOW] !== 1'b1)
+      fail("alignment: a status read sent a cycle after the completion misses its error");
+    check_register(spare, REG_ERROR_SEQ, first, "first error");
+
+    // A later error: the read in its cycle gets the held number
+    later = outside_seq(2);
+    c = cycle + 2;
+    before_cycle(c);
+    inject(ERROR_ENGINE, complete_word(later));
+    before_cycle(c + 1);
+    inject(SECOND_READ_ENGINE, read_word(REG_ERROR_SEQ));
+    wait_answers(400);
+    check_sent(ERROR_ENGINE, c);
+    check_sent(SECOND_READ_ENGINE, c + 1);
+    check_timed_read(SECOND_READ_ENGINE, REG_ERROR_SEQ, first, "read in the cycle of a later error");
+
+    // The first error after a clear: the read in its cycle gets the new number, one a cycle before
+    // it the old one
+    write_register(spare, REG_ERROR, 32'h0010);
+    later = outside_seq(3);
+    c = cycle + 2;
+    before_cycle(c);
+    inject(ERROR_ENGINE, complete_word(later));
+    inject(FIRST_READ_ENGINE, read_word(REG_ERROR_SEQ));
+    before_cycle(c + 1);
+    inject(SECOND_READ_ENGINE, read_word(REG_ERROR_SEQ));
+    wait_answers(400);
+    check_sent(ERROR_ENGINE, c);
+    check_sent(FIRST_READ_ENGINE, c);
+    check_sent(SECOND_READ_ENGINE, c + 1);
+    check_timed_read(FIRST_READ_ENGINE, REG_ERROR_SEQ, first, "read a cycle before the first error after a clear");
+    check_timed_read(SECOND_READ_ENGINE, REG_ERROR_SEQ, later, "read in the cycle of the first error after a clear");
+    check_register(spare, REG_ERROR_SEQ, later, "first error after a clear");
+  endtask
+
+  // A write sent a cycle after a completion reaches the registers in the cycle of its error, as the
+  // reads above show.
+  task automatic clear_meets_error(int spare);
+    int c;
+    bit [15:0] held;
+    bit [15:0] seq;
+    write_register(spare, REG_ERROR, 32'h00FF);
+    held = outside_seq(0);
+    window_error(ERROR_ENGINE, held);
+
+    // In the error's cycle the clear is taken first: the error starts the next round and its bit
+    // stays set
+    seq = outside_seq(1);
+    c = cycle + 2;
+    before_cycle(c);
+    inject(ERROR_ENGINE, complete_word(seq));
+    before_cycle(c + 1);
+    inject(WRITE_ENGINE, write_word(REG_ERROR, 'h0070));
+    tick();
+
+    // The model took the error when the completion was sent, ahead of the clear, so it is given the
+    // error again now.
+    model.cfg.set_sequence_error(ERR_CPL_WINDOW, seq);
+    wait_answers(400);
+    check_sent(ERROR_ENGINE, c);
+    check_sent(WRITE_ENGINE, c + 1);
+    check_register(spare, REG_ERROR, 16'h0010, "a clear of bits 4 to 6 in the cycle of an error");
+    check_register(spare, REG_ERROR_SEQ, seq, "an error in the cycle of a clear of bits 4 to 6");
+    held = seq;
+
+    // A cycle later the error is held out, and its bit is cleared
+    seq = outside_seq(2);
+    c = cycle + 2;
+    before_cycle(c);
+    inject(ERROR_ENGINE, complete_word(seq));
+    before_cycle(c + 2);
+    inject(WRITE_ENGINE, write_word(REG_ERROR, 'h0070));
+    wait_answers(400);
+    check_sent(ERROR_ENGINE, c);
+    check_sent(WRITE_ENGINE, c + 2);
+    check_register(spare, REG_ERROR, 16'h0000, "a clear of bits 4 to 6 a cycle after an error");
+    check_register(spare, REG_ERROR_SEQ, held, "an error a cycle before a clear of bits 4 to 6");
+  endtask
+
+  // Two completions in error from two engines, and a skip with a completion, in one cycle. The
+  // reorder buffer presents the skip's number, else the lowest write port's, which here is also
+  // the lower engine's.
+  task automatic errors_in_one_cycle(int spare);
+    int c;
+    bit [15:0] low;
+    bit [15:0] high;
+    bit [15:0] skipped;
+    write_register(spare, REG_ERROR, 32'h00FF);
+    low = outside_seq(1);
+    high = outside_seq(2);
+    c = cycle + 2;
+    before_cycle(c);
+    inject(LOW_PORT_ENGINE, complete_word(low));
+    inject(HIGH_PORT_ENGINE, complete_word(high));
+    wait_answers(400);
+    check_sent(LOW_PORT_ENGINE, c);
+    check_sent(HIGH_PORT_ENGINE, c);
+    check_register(spare, REG_ERROR_SEQ, low, $sformatf("two completions in error in one cycle, engine %0d on write port 1 and engine %0d on port 2",
+                                                        LOW_PORT_ENGINE, HIGH_PORT_ENGINE));
+
+    // A later pair is held out
+    c = cycle + 2;
+    before_cycle(c);
+    inject(LOW_PORT_ENGINE, complete_word(outside_seq(1)));
+    inject(HIGH_PORT_ENGINE, complete_word(outside_seq(2)));
+    wait_answers(400);
+    check_sent(LOW_PORT_ENGINE, c);
+    check_sent(HIGH_PORT_ENGINE, c);
+    check_register(spare, REG_ERROR_SEQ, low, "two completions in error in one cycle after the first error");
+
+    // A skip goes ahead of a completion from engine 0
+    write_register(spare, REG_ERROR, 32'h00FF);
+    skipped = outside_seq(3);
+    c = cycle + 2;
+    before_cycle(c);
+    queue_skip(skipped, 0);
+    inject(0, complete_word(outside_seq(0)));
+    wait_answers(400);
+    check_skip_sent(c);
+    check_sent(0, c);
+    check_register(spare, REG_ERROR_SEQ, skipped, "a skip and a completion in error in one cycle");
+    check_register(spare, REG_ERROR, 16'h0050, "a skip and a completion in error in one cycle");
+  endtask
+
+  // An acquire of a free lock of the bank, sent in cycle start, whose lock word is read with a tail
+  // bit inverted
+  task automatic faulty_acquire(int bank, int start, output int id);
+    id = tsu_hash::lock_id(bank, random_below(LOCKS));
+    before_cycle(start);
+    arm_lock_fault(id, 22 + random_below(9));
+    inject(ACQUIRE_ENGINE, request_word(OP_ACQUIRE, ACQUIRE_THREAD, 16'(random_word()), key_for(id)));
+  endtask
+
+  task automatic release_faulty(int id);
+    inject(ACQUIRE_ENGINE, request_word(OP_RELEASE, ACQUIRE_THREAD, 16'(random_word()), key_for(id)));
+    wait_answers(400);
+  endtask
+
+  // An acquire that enters its port register in cycle c pulses its bank's err_parity pin eight edges
+  // later, and the registers take the pulse at the next edge, with a configuration access sent in
+  // cycle c + 3. Each bank's first case checks this through the error status: a read sent in cycle
+  // c + 2 must miss bit 2, and one sent in cycle c + 3 must see it.
+  task automatic parity_reports(int spare);
+    int c;
+    int id;
+    int bank;
+    int other;
+    bit [7:0] banks;
+    banks = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      write_register(spare, REG_ERROR, 32'h00FF);
+      c = cycle + 3;
+      faulty_acquire(b, c, id);
+      before_cycle(c + 2);
+      inject(FIRST_READ_ENGINE, read_word(REG_ERROR));
+      before_cycle(c + 3);
+      inject(SECOND_READ_ENGINE, read_word(REG_ERROR));
+      wait_answers(400);
+      check_sent(ACQUIRE_ENGINE, c);
+      check_sent(FIRST_READ_ENGINE, c + 2);
+      check_sent(SECOND_READ_ENGINE, c + 3);
+      if (answer_tag[timed_context(FIRST_READ_ENGINE)][ERR_PARITY] !== 1'b0)
+        fail($sformatf("alignment: a status read sent two cycles after the acquire already shows bank %0d's parity report", b));
+      if (answer_tag[timed_context(SECOND_READ_ENGINE)][ERR_PARITY] !== 1'b1)
+        fail($sformatf("alignment: a status read sent three cycles after the acquire misses bank %0d's parity report", b));
+      fault_met($sformatf("bank %0d's lock word", b));
+      release_faulty(id);
+      banks[b] = 1'b1;
+      check_register(spare, REG_PARITY_BANKS, {8'h00, banks}, $sformatf("bank %0d's parity report", b));
+
+      // Its bit cleared alone
+      check_access(spare, 1, REG_PARITY_BANKS, 32'h1 << b, KIND_CFG_ACK);
+      banks[b] = 1'b0;
+      check_register(spare, REG_PARITY_BANKS, {8'h00, banks}, $sformatf("a clear of bank %0d's bit", b));
+
+      // Register 4 read a cycle before the report and in its cycle
+      c = cycle + 3;
+      faulty_acquire(b, c, id);
+      before_cycle(c + 2);
+      inject(FIRST_READ_ENGINE, read_word(REG_PARITY_BANKS));
+      before_cycle(c + 3);
+      inject(SECOND_READ_ENGINE, read_word(REG_PARITY_BANKS));
+      wait_answers(400);
+      check_sent(ACQUIRE_ENGINE, c);
+      check_sent(FIRST_READ_ENGINE, c + 2);
+      check_sent(SECOND_READ_ENGINE, c + 3);
+      check_timed_read(FIRST_READ_ENGINE, REG_PARITY_BANKS, {8'h00, banks},
+                       $sformatf("read a cycle before bank %0d's parity report", b));
+      banks[b] = 1'b1;
+      check_timed_read(SECOND_READ_ENGINE, REG_PARITY_BANKS, {8'h00, banks},
+                       $sformatf("read in the cycle of bank %0d's parity report", b));
+      fault_met($sformatf("bank %0d's lock word", b));
+      release_faulty(id);
+    end
+    check_register(spare, REG_PARITY_BANKS, 16'h00FF, "every bank's parity report");
+
+    // A clear of every bit in the cycle of a report: the report's bit stays set
+    bank = random_below(BANKS);
+    c = cycle + 3;
+    faulty_acquire(bank, c, id);
+    before_cycle(c + 3);
+    inject(WRITE_ENGINE, write_word(REG_PARITY_BANKS, 'h00FF));
+    wait_answers(400);
+    check_sent(ACQUIRE_ENGINE, c);
+    check_sent(WRITE_ENGINE, c + 3);
+    fault_met($sformatf("bank %0d's lock word", bank));
+    release_faulty(id);
+    check_register(spare, REG_PARITY_BANKS, 16'h1 << bank,
+                   $sformatf("a clear of every bit in the cycle of bank %0d's parity report", bank));
+
+    // A clear a cycle after the report takes its bit
+    other = (bank + 1 + random_below(BANKS - 1)) % BANKS;
+    c = cycle + 3;
+    faulty_acquire(other, c, id);
+    before_cycle(c + 3);
+
+    // The model takes the report now, ahead of the clear that follows it
+    model.cfg.set_parity_error(other);
+    before_cycle(c + 4);
+    inject(WRITE_ENGINE, write_word(REG_PARITY_BANKS, 32'h1 << other));
+    wait_answers(400);
+    check_sent(ACQUIRE_ENGINE, c);
+    check_sent(WRITE_ENGINE, c + 4);
+    fault_read($sformatf("bank %0d's lock word", other));
+    release_faulty(id);
+    check_register(spare, REG_PARITY_BANKS, 16'h1 << bank,
+                   $sformatf("a clear of bank %0d's bit a cycle after its parity report", other));
+  endtask
+
+  // Each register keeps its bits through the other's clear, and the answers at addresses 2 to 5
+  // and above
+  task automatic high_addresses(int spare);
+    bit [15:0] banks;
+    int addresses[6];
+    banks = model.cfg.parity_banks;
+    write_register(spare, REG_ERROR, 32'h00FF);
+    check_register(spare, REG_PARITY_BANKS, banks, "a clear of the error status");
+    window_error(ERROR_ENGINE, outside_seq(random_below(4)));
+    check_access(spare, 1, REG_PARITY_BANKS, 32'hFFFF, KIND_CFG_ACK);
+    check_register(spare, REG_PARITY_BANKS, 16'h0000, "a clear of every bit");
+    check_register(spare, REG_ERROR, 16'h0010, "a clear of register 4");
+
+    check_access(spare, 0, REG_PARITY_BANKS, 0, KIND_CFG_DATA);
+    check_access(spare, 1, REG_PARITY_BANKS, 0, KIND_CFG_ACK);
+    check_access(spare, 1, REG_BANK_STATUS, 0, KIND_ERROR);
+    check_access(spare, 1, REG_ERROR_SEQ, 0, KIND_ERROR);
+    addresses = '{5, 6, 7, 12, 132, 255};
+    foreach (addresses[i]) begin
+      check_access(spare, 0, addresses[i], 0, KIND_ERROR);
+      check_access(spare, 1, addresses[i], 0, KIND_ERROR);
+    end
+  endtask
+
+  // Registers 3 and 4 hold values when a reset meets traffic
+  task automatic reset_in_traffic(int spare);
+    int id;
+    int ctx;
+    bit [15:0] seq;
+    write_register(spare, REG_ERROR, 32'h00FF);
+    seq = outside_seq(random_below(4));
+    window_error(ERROR_ENGINE, seq);
+    ctx = context_of(ACQUIRE_ENGINE, ACQUIRE_THREAD);
+    id = tsu_hash::lock_id(random_below(BANKS), random_below(LOCKS));
+    arm_lock_fault(id, 22 + random_below(9));
+    acquire_alone(ctx, key_for(id));
+    fault_met("the lock word before the reset");
+    release_lock(ctx, key_for(id));
+    check_register(spare, REG_ERROR_SEQ, seq, "first error before the reset");
+    check_register(spare, REG_PARITY_BANKS, 16'h1 << (id / LOCKS), "parity report before the reset");
+
+    dispatch_next = model.rob.head;
+    traffic = TRAFFIC_MIXED;
+    skip_percent = 5;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    take_percent = 80;
+    dispatch_on = 1;
+    settle(400 + random_below(800));
+    traffic_defaults();
+    apply_reset(RESET_STAGES + 1 + random_below(4));
+    wait_credits();
+    check_register(spare, REG_ERROR_SEQ, 16'h0000, "after a reset in mid-traffic");
+    check_register(spare, REG_PARITY_BANKS, 16'h0000, "after a reset in mid-traffic");
+    check_register(spare, REG_ERROR, 16'h0000, "after a reset in mid-traffic");
+
+    // The first error after the reset is taken
+    seq = outside_seq(random_below(4));
+    window_error(ERROR_ENGINE, seq);
+    check_register(spare, REG_ERROR_SEQ, seq, "first error after a reset");
+    window_error(ERROR_ENGINE, outside_seq(random_below(4)));
+    check_register(spare, REG_ERROR_SEQ, seq, "second error after a reset");
+  endtask
+
+  task automatic test_error_capture();
+    int spare;
+    power_up(8);
+    spare = context_of(0, 30);
+    for (int e = 0; e < ENGINES; e++)
+      own_check[timed_context(e)] = 1;
+    check_register(spare, REG_ERROR_SEQ, 16'h0000, "after reset");
+    check_register(spare, REG_PARITY_BANKS, 16'h0000, "after reset");
+    wait_init(spare);
+
+    first_error_held(spare);
+    read_in_error_cycle(spare);
+    clear_meets_error(spare);
+    errors_in_one_cycle(spare);
+    parity_reports(spare);
+    high_addresses(spare);
+    reset_in_traffic(spare);
+    drain_and_finish();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A write of the sequence base against a completion or a skip sent after it
+
+  localparam int RACE_WRITE_ENGINE = 1;
+  localparam int RACE_WRITE_THREAD = 1;
+  localparam int RACE_COMPLETE_ENGINE = 2;
+  localparam int RACE_COMPLETE_THREAD = 2;
+  localparam int RACE_HEAD_ENGINE = 3;
+
+  // One round on an empty buffer: the write of base in cycle c, and in cycle c + gap a completion or
+  // a skip of the number after the head. Up to BASE_BLOCK_CYCLES the write is refused, the head stays,
+  // and both entries drain once the head completes. Later the write is taken and the completion or
+  // skip falls outside the new window.
+  task automatic base_race(int spare, bit skip, int gap, bit [15:0] base, bit [47:0] descriptor);
+    bit [15:0] head;
+    bit [15:0] later;
+    bit taken;
+    int c;
+    int ctx;
+    string what;
+    head = model.rob.head;
+    later = head + 16'd1;
+    taken = gap > BASE_BLOCK_CYCLES;
+    ctx = context_of(RACE_WRITE_ENGINE, RACE_WRITE_THREAD);
+    what = $sformatf("write of the sequence base %h, then a %s of %h %0d cycles later", base,
+                     skip ? "skip" : "completion", later, gap);
+    c = cycle + 2;
+    before_cycle(c);
+    inject(RACE_WRITE_ENGINE, request_word(OP_CFG_WRITE, RACE_WRITE_THREAD, 16'(random_word()),
+                                           config_payload(REG_BASE, int'(base))));
+    before_cycle(c + gap);
+    if (skip)
+      queue_skip(later, !taken);
+    else
+      inject(RACE_COMPLETE_ENGINE, request_word(OP_COMPLETE, RACE_COMPLETE_THREAD, later, descriptor));
+    wait_answers(400);
+    check_sent(RACE_WRITE_ENGINE, c);
+    if (skip)
+      check_skip_sent(c + gap);
+    else
+      check_sent(RACE_COMPLETE_ENGINE, c + gap);
+    if (answer_kind[ctx] != (taken ? KIND_CFG_ACK : KIND_ERROR))
+      fail($sformatf("%s: answered with kind %0d, expected %0d", what, answer_kind[ctx],
+                     taken ? KIND_CFG_ACK : KIND_ERROR));
+    check_register(spare, REG_BASE, taken ? base : head, what);
+    if (!taken) begin
+      check_register(spare, REG_ERROR, 16'h0000, what);
+      inject(RACE_HEAD_ENGINE, request_word(OP_COMPLETE, RACE_COMPLETE_THREAD, head, random_payload()));
+      wait_answers(400);
+      wait_quiet(400);
+      if (model.rob.head != later + 16'd1 || model.rob.fill() != 0)
+        fail($sformatf("%s: head %h with %0d entries after the head's completion, expected %h and none",
+                       what, model.rob.head, model.rob.fill(), later + 16'd1));
+    end else begin
+      check_register(spare, REG_ERROR, skip ? 16'h0040 : 16'h0010, what);
+      check_register(spare, REG_ERROR_SEQ, later, what);
+      write_register(spare, REG_ERROR, 32'h00FF);
+    end
+  endtask
+
+  task automatic test_base_race();
+    int spare;
+    power_up(8);
+    spare = context_of(0, 30);
+    ready_mode = READY_HIGH;
+    wait_init(spare);
+    // The first round is the case as reported: head 0, base 0x03e8, descriptor 0xabcdef012345
+    for (int skip = 0; skip <= 1; skip++)
+      for (int gap = 1; gap <= BASE_BLOCK_CYCLES + 1; gap++)
+        base_race(spare, 1'(skip), gap, skip == 0 && gap == 1 ? 16'h03e8 : model.rob.head + 16'd1000,
+                  skip == 0 && gap == 1 ? 48'habcdef012345 : random_payload());
+    drain_and_finish();
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin : main
     rst_n = 1'b0;
@@ -2705,6 +3442,9 @@ module tsu_tb;
     probe_armed = 0;
     credit_round_trip = -1;
     cycle_limit = 200000;
+    fault_bank = 0;
+    foreach (own_check[c])
+      own_check[c] = 0;
     traffic_defaults();
     reset_bench();
 
@@ -2728,6 +3468,8 @@ module tsu_tb;
       "backpressure": test_backpressure();
       "nested": test_nested();
       "answers": test_answers();
+      "error_capture": test_error_capture();
+      "base_race": test_base_race();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
