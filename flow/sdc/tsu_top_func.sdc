@@ -54,9 +54,11 @@ if {[info exists ::env(FLOW_FREE_TEST_CONTROLS)]} {
   # Scan enable and test mode only move in test, which the shift mode times at 10 ns with 4 ns
   # outside. We bound them by that 6 ns here, on top of the 475 ps outside set above, so that
   # repair still builds their buffer trees. Scan inputs and outputs keep the functional budget,
-  # since sign-off times their paths through the scan pins in function too.
+  # since sign-off times their paths through the scan pins in function too. Scan enable keeps its
+  # hold check against the 0 ps minimum above, the shift mode's minimum, so that repair pads its
+  # paths as sign-off times them there.
   set_max_delay 6475 -from [get_ports {scan_en test_mode}]
-  # Both sign-off modes hold scan enable and test mode constant, so their paths have no hold
-  # check there, and padding them here would only add cells. The chains keep their hold checks.
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  # Test mode is set before a scan test and held through it, and both sign-off modes hold it
+  # constant, so its paths have no hold check there, and padding them here would only add cells.
+  set_false_path -hold -from [get_ports test_mode]
 }

@@ -7,10 +7,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift holds scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-# Shift holds test mode high.
+# Test mode stays high through the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
+# Scan enable is left free: the tester drops it before each capture edge and raises it after, so its
+# paths to the scan flops' scan enables and the clock gates' test enables are timed here, with the
+# tester's budget below.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
