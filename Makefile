@@ -6,7 +6,6 @@ SHELL := /bin/bash
 include flow/grade.mk
 include flow/flow.mk
 include flow/top.mk
-include flow/eco.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
@@ -18,17 +17,14 @@ include scripts/results.mk
 include tools/sim.mk
 include flow/views.mk
 include scripts/pin_compare.mk
-include eco/eco.mk
-include scripts/eco_checks.mk
 
-.PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top signoff-eco power-sources picture
+.PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top power-sources picture
 
 help:
 	@echo "make test       what CI runs: sign-off of sources and benches, the flow, equivalence, checks"
 	@echo "make model      the two Murphi models (outside CI)"
 	@echo "make sim        both benches in the simulator, four-state"
-	@echo "make signoff    every level from a clean checkout to GDS and the ECO, then the sign-off command"
-	@echo "make eco        the functional ECO of release 1.4 on the released top's final database"
+	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off command and own checks"
 	@echo "make own-checks the project's own checks: flat timing, floorplan and scan, Vt share, with self-tests"
 	@echo "make results    latency at every bank and the hot-lock rate, on the RTL and the final netlists"
 	@echo "make picture    the layout pictures in doc/images"
@@ -66,10 +62,8 @@ power-sources: build/tsu_top/final/tsu_top.def
 	python3 scripts/power_sources.py --def $< --layer M7 --pitch $(CHIP_GRID_PITCH_UM) \
 	  --out signoff/tsu_top.sources.toml
 
-# Whole sign-off: the bank and the released top rebuilt to GDS, the bank first since the top reads
-# its views and its run, the functional ECO of release 1.4 on the released top's database, then
-# the sign-off command on the bank and the ECO'd top, both modes in each run, and the project's
-# own checks. The released top alone is signed off by make signoff-top.
+# Whole sign-off: each level rebuilt to GDS, the bank first since the top reads its views and
+# its run, both modes in each run, then the project's own checks and the hand-off views
 SIGNOFF_JOBS ?= 8
 
 SIGNOFF_FLAGS ?=
@@ -80,11 +74,8 @@ signoff-bank: bank
 signoff-top: top-gds signoff-bank
 	signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-eco: eco signoff-bank
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff: signoff-eco
-	$(MAKE) -k eco-own-checks eco-equiv eco-views
+signoff: signoff-top
+	$(MAKE) -k own-checks views
 
 # The project's own checks of what sign-off does not measure, each beside its self-test
 OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest \

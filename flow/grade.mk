@@ -15,4 +15,3 @@ SIGNOFF_BANK_CONFIG ?= signoff/tsu_bank.toml
 SIGNOFF_TOP_CONFIG ?= signoff/tsu_top.toml
 BANK_LIMITS ?= signoff/tsu_bank.limits.toml
 TOP_LIMITS ?= signoff/tsu_top.limits.toml
-SIGNOFF_ECO_CONFIG ?= signoff/tsu_top_eco.toml

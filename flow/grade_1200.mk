@@ -20,7 +20,6 @@ BANK_SDC_FUNC := flow/sdc/tsu_bank_1200_func.sdc
 TOP_SDC_FUNC := flow/sdc/tsu_top_1200_func.sdc
 SIGNOFF_BANK_CONFIG := signoff/tsu_bank_1200.toml
 SIGNOFF_TOP_CONFIG := signoff/tsu_top_1200.toml
-SIGNOFF_ECO_CONFIG := signoff/tsu_top_1200_eco.toml
 BANK_LIMITS := signoff/tsu_bank_1200.limits.toml
 TOP_LIMITS := signoff/tsu_top_1200.limits.toml
 IR_RUN := build/signoff/tsu_top_1200
@@ -59,12 +58,3 @@ TOP_PORT_REFERENCE_ON_WIRES := 1
 TOP_ECO_HOLD_MARGIN := 12
 TOP_TRIM_HOLD_MARGIN := 10
 TOP_TRIM_CLASS_MARGINS := bank_pins 12 scan_inputs 9 memory_pins 4 output_ports 4
-
-# Functional ECO: the grade's released start
-ECO_START_DIGESTS := runs/eco/start_1200.sha256
-# Hold margin of the new paths, from make hold-gap on the start: of the endpoints within 40 ps of
-# hold, sign-off read registers' data pins up to 6.7 ps and scan inputs up to 8.7 ps below the flow
-# at the fast corner.
-TOP_ECO_ENDPOINT_HOLD_MARGIN := 10
-ECO_FROZEN_LIST := runs/eco/frozen_1200.toml
-TOP_FUNCTIONAL_ECO_SETUP_MARGIN := 30

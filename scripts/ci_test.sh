@@ -48,14 +48,6 @@ step "signoff design tsu_bank_1200" signoff_step design_bank_1200 signoff/tsu_ba
 step "signoff design tsu_top_1200" signoff_step design_top_1200 signoff/tsu_top_1200.toml \
   --only lock,design --out build/signoff/ci_tsu_top_1200_design
 
-# The functional ECO of release 1.4: both grades' configurations against the lock and their
-# design files, and the patched bench on the patched RTL
-step "eco sources" make eco-sources
-step "signoff function tsu_top_eco" signoff_step function_top_eco signoff/tsu_top_eco.toml \
-  --only lock,design,bench --out build/signoff/ci_tsu_top_eco_function
-step "signoff design tsu_top_1200_eco" signoff_step design_top_1200_eco signoff/tsu_top_1200_eco.toml \
-  --only lock,design --out build/signoff/ci_tsu_top_1200_eco_design
-
 # The flow at full size through routing and GDS
 step "flow tsu_bank" make bank-gds bank-abstract
 step "flow tsu_top" make top-gds
@@ -69,12 +61,6 @@ step "signoff early tsu_bank" signoff_step early_bank signoff/tsu_bank.toml \
   --early build/tsu_bank/place/tsu_bank.def --out build/signoff/ci_tsu_bank_early
 step "signoff early tsu_top" signoff_step early_top signoff/tsu_top.toml \
   --early build/tsu_top/place/tsu_top.def --out build/signoff/ci_tsu_top_early
-
-# The ECO on this run's routed top, which must equal the released start, and its netlist against
-# the patched RTL
-step "eco tsu_top" make eco
-step "slack tsu_top_eco" python3 scripts/check_slack.py tsu_top_eco build/tsu_top_eco/final/summary.txt signoff/pending
-step "equivalence tsu_top_eco" make eco-equiv
 
 # Equivalence of the last netlists with the RTL
 step "equivalence tsu_bank" make equiv-bank EQUIV_BANK_NETLIST=build/tsu_bank/final/tsu_bank.v
