@@ -148,7 +148,9 @@ Reset
 stages to every bank and every region of the top, so it must be low for at
 least R + 1 = 5 cycles. Counted from the first edge that samples it high
 as cycle 0, the block leaves reset in cycle R and holds every output but
-``scan_out`` low until then. It returns D = 10 lock-class credits to each
+``scan_out`` low until then. Counted in the same way from the first edge
+that samples it low, these outputs may still change until cycle R and are
+low from then on. It returns D = 10 lock-class credits to each
 engine in cycles R + 1 to R + D, C = 2 completion-class credits in cycles
 R + 1 to R + C, and raises ``dsp_skip_ready`` in cycle R + 1. The exact
 cycles are given in the interface specification (Arugula-TSU interface,
@@ -169,7 +171,7 @@ Modes and scan
    Mode       Clock   ``scan_en``  ``test_mode``  Constraints
    =========  ======  ===========  =============  ==============================
    ``func``   952 ps  0            0              ``flow/sdc/tsu_top_func.sdc``
-   ``shift``  10 ns   1            1              ``flow/sdc/tsu_top_shift.sdc``
+   ``shift``  10 ns   timed        1              ``flow/sdc/tsu_top_shift.sdc``
    =========  ======  ===========  =============  ==============================
 
 Both levels are fully scanned with the kit's scan flops, whose reset is
@@ -181,6 +183,16 @@ scan pins. ``scan_out`` follows the last flop of its chain and is
 meaningful in shift only. The order of the flops in each chain, with any
 inversions on the way, is traced by the scan shift check of the final
 netlists (``make scan-shift-top``), which is not part of the views.
+
+``test_mode`` is set before a scan test and held high through it. The
+tester drops ``scan_en`` before each capture edge and raises it after, and
+the shift mode times that switch at both levels and both corners. The tester
+may change ``scan_en`` from 0 ns to 4.0 ns after a rising edge of ``clk``,
+counted like the other port budgets from the mean clock arrival at the
+registers, so it is stable for at least 6 ns before the next edge at 100 MHz.
+Inside the window the top's paths from ``scan_en`` meet setup and hold at
+every scan flop and clock gate, and the bank sees the switch no earlier than
+50 ps after the mean, as for its other inputs.
 
 ``scan_en`` and ``test_mode`` are constant in function. The functional
 timing views still carry a setup arc on ``scan_en`` of about 975 ps at the
@@ -259,9 +271,10 @@ dropped with an error.
 * A thread has at most one acquire or configuration access outstanding.
 * Request words keep their reserved bits at zero.
 * The dispatcher dispatches or skips sequence number s only after
-  ``dsp_retire_`` has reported s - 512, so every packet in flight fits the
-  reorder buffer's window of 512, and it skips only numbers that no engine
-  will complete.
+  ``dsp_retire_`` has reported s - 512, or, after a write of the sequence
+  base B, at once for B to B + 511, so every packet in flight fits the
+  reorder buffer's window of 512. It skips only numbers that no engine will
+  complete.
 
 The 1.2 GHz grade
 -----------------

@@ -9,7 +9,9 @@ from. Sizes that follow from the queue depth are written with D (lock-class
 credits and bank queue depth, 10) and C (completion-class credits, 2).
 
 All ports are synchronous to ``clk`` and sampled on its rising edge. A
-"cycle n" below is the n-th rising edge after the named event.
+"cycle n" below is the n-th rising edge after the named event. An output in
+cycle n is loaded into its port register at edge n, and the other side
+samples it at edge n + 1.
 
 Top ports (``tsu_top``)
 -----------------------
@@ -180,9 +182,10 @@ Either way its credit returns on the class that the opcode's top bit names.
 
 A thread waits on an acquire and on a configuration access. It has at most
 one of them outstanding, counted from the cycle its request enters the port
-register to the cycle its answer leaves the grant port register. A second
-waited request from the same thread in that interval is rejected at the port
-(kind 5 below) and never reaches a bank or the configuration registers.
+register to the cycle its answer enters the grant port register, both
+included. A second waited request from the same thread in that interval is
+rejected at the port (kind 5 below) and never reaches a bank or the
+configuration registers.
 
 Grant word
 ----------
@@ -310,8 +313,9 @@ drains, completed or skipped, is reported on ``dsp_retire_`` from the edge
 at which its entry is freed, and the head moves on by one. A completed entry
 moves into an output queue of three packets in front of ``tm_``, so when its
 number is reported at most two earlier packets are still to be transferred
-ahead of it. Numbers are always reported in sequence order, and the buffer
-drains at most one entry a cycle.
+ahead of it. A skipped entry drains even while the output queue is full.
+Numbers are always reported in sequence order, and the buffer drains at most
+one entry a cycle.
 
 A completion or a skip outside the window, or onto a filled entry, changes
 nothing. It sets its bit in the error status, and register 3 keeps its
@@ -359,8 +363,17 @@ Configuration registers
        release 1.4)
 
 A write of the sequence base is taken only while the reorder buffer holds no
-entry and no completion is on its way into it, and is answered with an error
-otherwise. A write to a read-only register, or an access to an address above
+entry and no completion or skip is on its way into it, and is answered with
+an error otherwise. Because a completion needs several cycles to cross the
+die, the write waits four cycles before it is decided, and no other
+configuration access is taken meanwhile, so its answer leaves four cycles
+later than another access's. A completion that enters its port register, or
+a skip that is taken, no later than cycle w + 5 blocks a write of the
+sequence base that entered in cycle w, unless its entry has already drained
+when the write is decided in cycle w + 9. A completion or skip that comes
+later does not block the write, and meets the new window if the write is
+taken. These cycles hold when the write waits behind no other configuration
+access. A write to a read-only register, or an access to an address above
 4 (above 3 before release 1.4), is answered with an error and changes nothing.
 
 .. list-table::
@@ -432,16 +445,23 @@ Requests that meet
 
 * Several requests for one lock reach a bank in one cycle. The bank's
   round-robin arbiter sets their order, which is free. Each takes effect
-  exactly as if it had been alone, after those before it. Requests of one
+  exactly as if it had been alone, after those before it. Requests of
+  different engines that wait together in one bank's queues also start in
+  the arbiter's order, whatever cycles they arrived in. Requests of one
   engine to one bank keep their order.
 * Requests for the two locks of one memory word in consecutive cycles. Each
   lock behaves as if the other did not exist.
 * Requests of one engine to different banks have no order among them.
 * Grants for one engine from several banks and configuration answers in one
   cycle. The order in which they leave is free.
+* Configuration accesses of one engine take effect in the order in which
+  they entered. The order of different engines' accesses that meet is free,
+  so of two writes of the sequence base to an empty buffer both are taken
+  and either value may stay.
 * Two completions for one sequence number. The first to reach the reorder
-  buffer is stored and the second is a duplicate (bit 5). When both arrive in
-  one cycle, the one from the lower-numbered engine is first.
+  buffer is stored and the second is a duplicate (bit 5), or outside the
+  window (bit 4) if the first has drained by then. When both arrive in one
+  cycle, the one from the lower-numbered engine is first.
 * A skip and a completion for one sequence number in one cycle. The skip is
   taken and the completion is a duplicate.
 * Errors of several completions, or of a skip and completions, in one cycle.
@@ -449,11 +469,11 @@ Requests that meet
   completion a cycle, the lowest engine's, so the errors of one cycle are on
   different ports. Register 3 takes the skip's number, else the number on the
   lowest write port, if it is armed (from release 1.4).
+* A write-one-to-clear of register 1 or 4 in the cycle in which an error
+  sets the same bit leaves the bit set.
 * An error and a write that clears error status bits 4 to 6 in one cycle. The
-  clear is taken first, so the error is the first of the next round. Register
-  3 takes its number, and its status bit is set (from release 1.4).
-* A parity error of bank b and a write that clears bit b of register 4 in one
-  cycle. The bit stays set (from release 1.4).
+  clear is taken first, so the error is the first of the next round and
+  register 3 takes its number (from release 1.4).
 * A read of register 1, 3 or 4 in the cycle in which an error reaches the
   registers. It returns the register as it will be after that cycle, so
   register 3 gives the new number only if it takes it (from release 1.4,
@@ -461,11 +481,15 @@ Requests that meet
 * Where an access meets an error at the ports (reads and writes alike, so a
   clear meets the error in the same way). The error of a completion or skip
   that enters its port register in cycle n meets a configuration access that
-  enters in cycle n + 1, and the parity error of a lock request that enters in
-  cycle n meets an access that enters in cycle n + 3. This holds when the
-  completion waits behind no other completion on its write port, the access
-  behind no other engine's configuration access, and the lock request behind
-  no other request of its bank.
+  enters in cycle n + 1. The release, invalid or parity error (bits 0 to 2)
+  of a lock request that enters in cycle n meets an access that enters in
+  cycle n + 3. The malformed and second-request errors (bits 3 and 7) of a
+  request that enters in cycle n meet an access that enters in cycle n - 1
+  when the request came from engines 0 to 7, and in cycle n - 4 when it came
+  from engines 8 to 15. This holds when the completion waits behind no other
+  completion on its write port, the access behind no other engine's
+  configuration access, and the lock request behind no other request of its
+  bank.
 * A waiter entry is indexed by context. A context cannot be in two waiter
   lists, because a thread has at most one acquire outstanding.
 
@@ -480,12 +504,14 @@ the TSU.
 
 Counting from the first rising edge at which ``rst_n`` is sampled high as
 cycle 0, the TSU leaves reset in cycle R. Until then every output but
-``scan_out`` is low. In
-cycles R + 1 to R + D it pulses ``eng_lock_credit`` once a cycle to every
-engine, and in cycles R + 1 to R + C ``eng_cpl_credit``. ``dsp_skip_ready``
-rises in cycle R + 1. A request may therefore be sent in the cycle after the
-first credit arrives. No port accepts a transfer while the logic behind it is
-in reset, since no credit is out and ``dsp_skip_ready`` is low.
+``scan_out`` is low. Counting instead from the first edge at which ``rst_n``
+is sampled low as cycle 0, these outputs may still change until cycle R and
+are low from then on. In cycles R + 1 to R + D the TSU pulses
+``eng_lock_credit`` once a cycle to every engine, and in cycles R + 1 to
+R + C ``eng_cpl_credit``. ``dsp_skip_ready`` rises in cycle R + 1. A request
+may therefore be sent in the cycle after the first credit arrives. No port
+accepts a transfer while the logic behind it is in reset, since no credit is
+out and ``dsp_skip_ready`` is low.
 
 Each bank then clears its lock table, one row of its four lock memories a
 cycle (128 cycles), and raises ``init_done``. Lock requests that arrive
@@ -502,7 +528,8 @@ Duties of the other side
   (bank, lock index).
 * A thread has at most one acquire or configuration access outstanding.
 * The dispatcher issues or skips sequence number s only after
-  ``dsp_retire_`` has reported s - 512, and skips only numbers that no engine
+  ``dsp_retire_`` has reported s - 512, or, after a write of the sequence
+  base B, at once for B to B + 511. It skips only numbers that no engine
   will complete.
 * Request words keep their reserved bits at zero.
 

@@ -70,8 +70,9 @@ configuration registers, and instantiates the eight banks as blocks.
 
 A thread's pending bit is set when its acquire or configuration access
 enters the port register and cleared when the answer leaves the grant port
-register. A second waited request in that interval is answered by the port
-itself with kind 5 and never reaches a bank. The port's own answers hold
+register. A second waited request that enters up to the cycle in which the
+answer enters the grant port register is answered by the port itself with
+kind 5 and never reaches a bank. The port's own answers hold
 their request's credit until they leave, and take turns with the grant
 merge for the grant output register.
 
@@ -366,8 +367,9 @@ channels of 8.7 um and two bands give 4 x 95 + 26 + 50 = 456 um, which is
 (35,000 x 0.09 + 4 x 281 = 4,270 um2 in about 44,700 um2 of spine and
 bands), so the top is bound by its wires, not its cells.
 
-With the bank's real outline the same rules give 2 x 96.8 + 75 = 270.7 um
-and 4 x 88.8 + 3 x 8.7 + 2 x 25.2 = 431.7 um, a ratio of 1.59.
+With the bank's real outline, and the die's two margins of 1.08 um in its
+width, the same rules give 2 x 96.8 + 75 + 2 x 1.08 = 270.7 um and
+4 x 88.8 + 3 x 8.7 + 2 x 25.2 = 431.7 um, a ratio of 1.59.
 
 Each band carries the wires of four engines, about 4 x 125 = 500, across
 the cut beside the spine. At 25 um the band has 25 / 0.048 = 520 tracks on
@@ -1040,8 +1042,12 @@ the top. A figure is printed as a line ``FIGURE name value``.
                        second and third waited requests from every waiting
                        thread, grant credits run dry with answers held, and
                        grant FIFOs drained from full.
-   ``error_capture``   Release 1.4 bench only: registers 3 and 4 in every case
-                       of the Functional ECO section's verification.
+   ``error_capture``   Registers 3 and 4 in every case of the Functional ECO
+                       section's verification.
+   ``base_race``       A write of the sequence base on an empty buffer, then
+                       a completion or a skip of the number after the head 1
+                       to 6 cycles later: refused up to 5 with the head kept
+                       and both entries drained, taken at 6.
    ==================  =======================================================
 
 .. table:: Figures
