@@ -80,7 +80,8 @@ signoff: signoff-top
 # The project's own checks of what sign-off does not measure, each beside its self-test
 OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
   scan-shift-bank scan-shift-top scan-shift-selftest reset-x-bank reset-x-top reset-x-selftest ir-cells ir-cells-selftest \
-  pin-order pin-order-selftest pin-compare pin-compare-selftest gds-check-selftest results
+  pin-order pin-order-selftest pin-compare pin-compare-selftest gds-check-selftest results \
+  scan-en-paths scan-en-paths-selftest
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)

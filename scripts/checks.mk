@@ -133,3 +133,29 @@ ir-cells-selftest:
 	done < $(ir_selftest_case)/expected.txt; \
 	if [ $$missing -ne 0 ]; then exit 1; fi
 	@echo "selftest: every case ended as expected"
+
+# Paths from scan_en in the shift mode of both levels' sign-off runs, at the slow and fast corners.
+# It fails where a run has no such path, a negative slack or a line it cannot read.
+SCAN_EN_RUNS = $(foreach config,$(SIGNOFF_BANK_CONFIG) $(SIGNOFF_TOP_CONFIG),build/signoff/$(basename $(notdir $(config))))
+
+.PHONY: scan-en-paths scan-en-paths-selftest
+
+scan-en-paths:
+	@status=0; for run in $(SCAN_EN_RUNS); do \
+	  python3 scripts/scan_en_paths.py --run $$run --name $$(basename $$run) || status=1; \
+	done; exit $$status
+
+scan_en_selftest_case = tests/cases/scan_en_bad
+
+scan-en-paths-selftest:
+	@mkdir -p $(CHECKS_BUILD)/scan_en_selftest
+	@missing=0; while read -r case outcome text; do \
+	  output=$(CHECKS_BUILD)/scan_en_selftest/$$case.txt; \
+	  python3 scripts/scan_en_paths.py --run $(scan_en_selftest_case)/$$case --name $$case > $$output 2>&1; status=$$?; \
+	  if [ $$outcome = pass ] && [ $$status -ne 0 ]; then echo "selftest: $$case failed, expected to pass"; missing=1; \
+	  elif [ $$outcome = fail ] && [ $$status -ne 1 ]; then echo "selftest: $$case ended with $$status, expected 1"; missing=1; \
+	  elif ! grep -qF -- "$$text" $$output; then echo "selftest: $$case printed no '$$text'"; missing=1; \
+	  else echo "selftest: $$case $$outcome: $$text"; fi; \
+	done < $(scan_en_selftest_case)/expected.txt; \
+	if [ $$missing -ne 0 ]; then exit 1; fi
+	@echo "selftest: every case ended as expected"

@@ -85,6 +85,7 @@ step "static drop check fails on bad inputs" make ir-cells-selftest
 step "pin order of the engine edges" make pin-order
 step "pin order check fails on a bad order" make pin-order-selftest
 step "GDS merge check fails on a bad merge" make gds-check-selftest
+step "scan enable paths check fails on bad timing facts" make scan-en-paths-selftest
 step "pins against the release 1.2 references" make pin-compare
 step "pin comparison fails on bad pins" make pin-compare-selftest
 step "latency and hot lock on the RTL and final netlists" make results
