@@ -55,7 +55,9 @@ configuration registers, and instantiates the eight banks as blocks.
    ``tsu_cpl_stage``     1      Holds completions and configuration accesses, C
                                 entries per engine, and arbitrates them into the
                                 reorder buffer's four write ports and the
-                                configuration registers.
+                                configuration registers. Holds a write of the
+                                sequence base four cycles, so that the
+                                completions that raced it have crossed the die.
    ``tsu_rob``           1      512 entries indexed by sequence number modulo
                                 512, in four 128x64 memories interleaved on the
                                 two low bits, with the valid and skip bits in
@@ -282,7 +284,11 @@ Both levels are fully scanned. Flops are the kit's scan flops with a
 synchronous reset, since no ASAP7 scan flop has an asynchronous one. Clock
 gates sit behind ``tsu_icg`` (the kit's ICG cell, test enable on
 ``scan_en``) on the queue entries, the pipeline and the port registers. The
-shift mode has ``scan_en`` and ``test_mode`` high at 100 MHz.
+shift mode runs at 100 MHz with ``test_mode`` high. ``scan_en`` is left free
+there and timed as an input with the tester's budget of 4 ns outside, since
+the tester drops it before each capture edge and raises it after. Both
+levels' flows keep its hold check and pad its paths to the scan enables and
+the clock gates' test enables.
 
 Each bank has two chains of 3,294 flops. The top joins the sixteen bank
 chains to its sixteen ``scan_in`` and ``scan_out`` ports, so each top chain
@@ -791,10 +797,16 @@ Release 1.4 changes two configuration registers (the Interface's
 Configuration registers section, rows marked release 1.4). Register 3 keeps
 the first completion or skip in error since error status bits 4 to 6 were
 last all clear, and the new register 4 holds a sticky parity error bit for
-each bank. The released tops of both grades are frozen, so the change is
+each bank. The released tops of both grades were frozen, so the change was
 made as a functional ECO on each grade's final top database, the way a block
 is changed once its layout is signed off. The bank, its views and its
-sign-off stay as released.
+sign-off stayed as released.
+
+From release 1.5 the change is in ``rtl/`` and ``tb/``, and both grades'
+tops are laid out from them again together with the repair of the sequence
+base write and the shift mode's timing of ``scan_en``. The ECO below is
+kept as it ran: its patch, stage, checks and configurations stay in the
+tree outside the build and CI, and run at commit d14cf88.
 
 Sources and start
 ~~~~~~~~~~~~~~~~~
