@@ -9,13 +9,12 @@ each cluster. Everything an integrator takes is built from the final
 databases of both levels by ``make views`` (below), and nothing generated
 at full size is kept in the repository.
 
-The figures of the 1.05 GHz grade on this page come from the build of
-release 1.2, and those of the 1.2 GHz grade from the build of release 1.3,
-by ``make views``, ``make pin-order`` and ``make insertion-report``, whose
-inputs are named with their hashes in the generated tables (Pin order of
-the engine edges, Clock insertion at the engine ports) and in each build's
-``views/manifest.txt``. The ECO'd tops of release 1.4 (below) come from
-the release 1.4 builds of commit ad988a6.
+The figures on this page come from the release 1.5 builds of both grades,
+laid out from commit 6e2d0c5, by ``make views``, ``make pin-order`` and
+``make insertion-report``, whose inputs are named with their hashes in the
+generated tables (Pin order of the engine edges, Clock insertion at the
+engine ports) and in each build's ``views/manifest.txt``. The bank's final
+files in those builds are those of releases 1.2 and 1.3 byte for byte.
 
 Outline and pins
 ----------------
@@ -117,29 +116,31 @@ these arrivals, midway between early and late:
    ======  ==============  ======  ==========================
    Corner  Insertion, ps   Skew    Top's timing view, ps
    ======  ==============  ======  ==========================
-   slow    429.3 to 488.7  59.4    419.4 to 492.4
-   fast    257.2 to 301.2  44.0    252.5 to 303.1
+   slow    429.5 to 493.1  63.6    419.9 to 496.8
+   fast    258.4 to 304.2  45.7    254.0 to 306.0
    ======  ==============  ======  ==========================
 
 The first two columns are those of ``make flat-timing`` on the build of
-release 1.2. The last column is the clock tree path that the top's own Liberty
+release 1.5. The last column is the clock tree path that the top's own Liberty
 views of the same build carry (``make views``; the rise arcs of
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
 slew). With the 5% derates applied the other way round to the earliest and
-the latest flat arrival (488.7 x 1.05 - 429.3 x 0.95), the slow-corner
-spread is 105.3 ps, within the 120 ps. Flat timing's own derated figure,
-from the earliest early arrival to the latest late one, is 118.9 ps, which
-leaves little room. The bank's tree grew by about 40 ps in release 1.2,
+the latest flat arrival (493.1 x 1.05 - 429.5 x 0.95), the slow-corner
+spread is 109.7 ps, within the 120 ps. Flat timing's own derated figure,
+from the earliest early arrival to the latest late one with no common path
+removed, is 123.0 ps, which is above the 120 ps. The limit is judged on the
+arrivals midway between early and late (Arugula-TSU specification, section
+Clock). The bank's tree grew by about 40 ps in release 1.2,
 when each of its clock gates got a buffer behind it.
 
 The insertion at each engine's port registers, least, greatest and mean
 at both corners, and the step between neighbouring engines are tabled in
 Clock insertion at the engine ports. At the slow corner the registers at
-the engines' pins have means between 449.5 and 472.1 ps, the largest step
-between neighbours is 13.2 ps and the largest spread over a neighbouring
-pair is 34.1 ps. These arrivals matter to the engines because the port
-budgets count from the mean arrival over the top's own registers (456.7 ps
-slow, 278.5 ps fast).
+the engines' pins have means between 460.5 and 472.6 ps, the largest step
+between neighbours is 8.4 ps and the largest spread over a neighbouring
+pair is 27.9 ps. These arrivals matter to the engines because the port
+budgets count from the mean arrival over the top's own registers (464.9 ps
+slow, 282.5 ps fast).
 
 Reset
 -----
@@ -177,7 +178,7 @@ Modes and scan
 Both levels are fully scanned with the kit's scan flops, whose reset is
 synchronous. The top has 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, each through one of the banks' 16 chains of 3,294 flops
-and a sixteenth of the top's own flops, 4,486 or 4,487 flops in all, which
+and a sixteenth of the top's own flops, 4,487 or 4,488 flops in all, which
 shift in 45 us at 100 MHz. Every chain starts and ends at a flop beside the
 scan pins. ``scan_out`` follows the last flop of its chain and is
 meaningful in shift only. The order of the flops in each chain, with any
@@ -234,8 +235,8 @@ straight to the pin and crosses back to the grant merge's ingress register
 at the far end, which needs the larger share of 60%, or 571 ps. The same
 set holds in all eight placements, since it is sized for the farthest row
 (Arugula-TSU specification, section Port budgets). The flat timing sessions
-of the insertion report on the build of release 1.2, over all paths of
-both levels in function, give setup slack of +85.7 ps at the slow corner
+of the insertion report on the build of release 1.5, over all paths of
+both levels in function, give setup slack of +75.0 ps at the slow corner
 and hold slack of +5.0 ps at the fast corner.
 
 The engines abut the block, so an engine port leaves them 380 ps and the
@@ -279,7 +280,7 @@ dropped with an error.
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade (release 1.3) is the same block at 833 ps. Its outline,
+The 1.2 GHz grade is the same block at 833 ps. Its outline,
 pins (in place, layer, shape and order), supplies, bank placement, modes,
 reset and scan are those of the 1.05 GHz grade above, so either drops into
 the same chip floorplan. ``make views GRADE=1200`` builds its hand-off into
@@ -303,77 +304,50 @@ GRADE=1200`` writes Clock insertion at the engine ports for the grade.
 The engines' and the other neighbours' outside shares are theirs and do
 not change with the grade. The shift mode is the 1.05 GHz grade's.
 
-.. table:: Clock of the 1.2 GHz grade over both levels, functional mode (release 1.3 build)
+.. table:: Clock of the 1.2 GHz grade over both levels, functional mode (release 1.5 build)
 
    ======  ==============  ======  ===============
    Corner  Insertion, ps   Skew    Skew, derated
    ======  ==============  ======  ===============
-   slow    419.5 to 477.8  58.3    115.1
-   fast    248.2 to 295.2  47.0    80.5
+   slow    421.1 to 478.3  57.2    114.0
+   fast    248.0 to 294.0  46.0    79.9
    ======  ==============  ======  ===============
 
 At the workload the grade's top draws 660.0 mW, of which the banks take
 8 x 71.8 mW, about 9% more current from the chip's grid than the 1.05 GHz
-grade. Flat timing over both levels gives setup slack of +32.9 ps at the
+grade. Flat timing over both levels gives setup slack of +39.5 ps at the
 slow corner and hold slack of +5.3 ps at the fast corner. The grade's
 open items are those of the 1.05 GHz grade, with its own figures: the
 top's drop at the banks' nodes reads 2.78% and 3.01%, and the routed bank 62.65%
 against 62%.
 
-Release 1.4: the configuration registers
-----------------------------------------
+Changes for the chip since release 1.3
+--------------------------------------
 
-Release 1.4 changes the top's configuration registers by a functional ECO
-on the released top of each grade (the specification's Functional ECO of
-release 1.4). Register 3 keeps the sequence number of the first completion
-or skip in error since error status bits 4 to 6 were last all clear, where
-it kept the last one before, and the new register 4 (read, write one to
-clear) holds bit b set by a parity error of bank b. An access to address 4
-is answered with data, where it was an error, so a read of address 4 tells
-the releases apart. The rules, the races and the clear sequence for
-software are in the Interface's Configuration registers section.
+Release 1.4 changed the top's configuration registers, by a functional ECO
+on the released top of each grade. Register 3 keeps the sequence number of
+the first completion or skip in error since error status bits 4 to 6 were
+last all clear, where it kept the last one before, and register 4 (read,
+write one to clear) holds bit b set by a parity error of bank b. An access
+to address 4 is answered with data, where it was an error up to release
+1.3, so a read of address 4 tells the releases apart.
+
+Release 1.5 lays out both grades' tops again from RTL that holds that
+change and two repairs. A write of the sequence base now waits four cycles
+before it is decided, so that a completion sent up to five cycles after it
+blocks it as a skip does, and its answer leaves four cycles later than
+another access's. The shift mode times ``scan_en``'s switch against the
+tester's window in Modes and scan. The rules for software are in the
+Interface's Configuration registers section.
 
 Nothing else changes for the chip: outline, pins (``make pin-compare``
-against release 1.2's, 638 bank and 2,144 top items equal), supplies,
-modes, reset, the bank and its views, the latency of 9 cycles at every
-bank and the rates. Each new register is clocked from the leaf of the
-register tree that clocks its neighbour, so no engine port register moved
-and Clock insertion at the engine ports stands. The scan chains that take
-the eight new registers grow by one to seven flops, and every flop behind a
-new one loads inverted data. The test patterns of each grade must be made
-again from its ECO netlist.
-
-.. table:: Scan chains that take the new registers
-
-   =====  ========  ======================  ===================
-   Chain  Grade     Flops before and after  End polarity
-   =====  ========  ======================  ===================
-   3      1.05 GHz  4,487 and 4,489         kept
-   4      1.05 GHz  4,487 and 4,490         changed
-   11     1.05 GHz  4,487 and 4,488         changed
-   12     1.05 GHz  4,487 and 4,489         kept
-   4      1.2 GHz   4,487 and 4,494         changed
-   11     1.2 GHz   4,487 and 4,488         changed
-   =====  ========  ======================  ===================
-
-``make eco-views`` (and ``GRADE=1200``) builds the ECO'd top's hand-off
-into ``build/tsu_top_eco/views`` and ``build/1200/tsu_top_eco/views`` in
-the form of the table below (GDS, LEF, slow and fast Liberty, netlist,
-SPEF and the constraints of both modes), with the bank's released views.
-
-.. table:: The ECO'd top over both levels, functional mode (release 1.4 builds)
-
-   ========  ==========  ==========  ==============  ======  ===============
-   Grade     Setup slow  Hold fast   Insertion slow  Skew    Skew, derated
-   ========  ==========  ==========  ==============  ======  ===============
-   1.05 GHz  +85.7 ps    +5.0 ps     429.3 to 488.7  59.5    118.9
-   1.2 GHz   +32.2 ps    +5.3 ps     419.9 to 478.2  58.3    115.1
-   ========  ==========  ==========  ==============  ======  ===============
-
-At the workload the ECO'd tops draw 609.6 mW and 660.0 mW, as before, and
-their drop reads as in the releases before (Open items). The top's own
-sign-off gives setup +107.0 ps and hold +8.4 ps at 1.05 GHz and +34.0 ps and
-+2.2 ps at 1.2 GHz.
+against release 1.2's, 638 bank and 2,144 top items equal at both grades),
+supplies, modes, reset, the bank and its views, the latency of 9 cycles at
+every bank and the rates. The top's netlist, clock tree and scan chains are
+new in release 1.5, so its views, Clock insertion at the engine ports and
+the test patterns of each grade must be taken again from its build. Each of
+the 16 chains holds 4,487 or 4,488 flops, and the order is traced by
+``make scan-shift-top``.
 
 Views and how they are built
 ----------------------------

@@ -292,8 +292,8 @@ the clock gates' test enables.
 
 Each bank has two chains of 3,294 flops. The top joins the sixteen bank
 chains to its sixteen ``scan_in`` and ``scan_out`` ports, so each top chain
-runs through one bank chain and a sixteenth of the top's own flops, 4,486
-or 4,487 flops in all, which shift in 45 us at 100 MHz. The chains are
+runs through one bank chain and a sixteenth of the top's own flops, 4,487
+or 4,488 flops in all, which shift in 45 us at 100 MHz. The chains are
 stitched by location after the first global placement. Every top chain
 starts and ends at a flop beside the scan pins in the middle of the north
 edge, so the way to a southern bank and back is a whole cycle between
