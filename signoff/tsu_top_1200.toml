@@ -3,7 +3,9 @@
 include = ["signoff/tsu_top_1200.limits.toml", "signoff/tsu_top.sources.toml"]
 design = "designs/tsu_top_1200.json"
 
-patience = 3
+# The top's timing audits, one session a mode at the slow corner, ran past 180 minutes (patience 3)
+# in the release 1.5 runs, with both grades' runs side by side.
+patience = 5
 
 # The grade's build folder
 [vars]
