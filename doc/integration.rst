@@ -81,8 +81,9 @@ grid with coarser rows, or rows that miss a band, gives a larger drop.
    top    1.5%   banks' nodes 2.79% (open, see below)
    =====  =====  ==============================================================
 
-These figures come from both levels' whole sign-off runs of release 1.2
-and ``make ir-cells`` on the same build. Inside a bank the two levels add.
+These figures come from both levels' sign-off runs of release 1.5 and
+``make ir-cells`` on the same build (the top's run checked the drop, though
+its timing audits did not end). Inside a bank the two levels add.
 By the sign-off figures that is 2.79% at the top's worst bank node (bank 1,
 VSS) and 0.47% in the bank, 3.26% against the budget of 2.5%, and 3.05% on
 VDD. The top's share there
