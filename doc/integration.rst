@@ -314,7 +314,7 @@ not change with the grade. The shift mode is the 1.05 GHz grade's.
    fast    248.0 to 294.0  46.0    79.9
    ======  ==============  ======  ===============
 
-At the workload the grade's top draws 660.0 mW, of which the banks take
+At the workload the grade's top draws 658.9 mW, of which the banks take
 8 x 71.8 mW, about 9% more current from the chip's grid than the 1.05 GHz
 grade. Flat timing over both levels gives setup slack of +39.5 ps at the
 slow corner and hold slack of +5.3 ps at the fast corner. The grade's

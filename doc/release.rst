@@ -1,6 +1,113 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Arugula-TSU mends the write of the sequence base and the
+timing of scan enable, and lays out both grades' tops again. Its layouts
+come from commit 6e2d0c5. Later commits add an own check of the paths from
+``scan_en``, records and documents. ``rtl/`` and ``tb/`` now hold release
+1.4's register change as well, so the functional ECO of release 1.4 is no
+longer needed. Its patch, stage, checks and configurations stay in the
+tree outside the build and CI, and run at commit d14cf88.
+
+What changed for software and the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A write of the sequence base waits four cycles before it is decided, so
+  its answer leaves four cycles later than another access's. A completion
+  that enters its port register, or a skip that is taken, no later than
+  cycle w + 5 blocks a write that entered in cycle w. Up to release 1.4 a
+  completion sent one to four cycles after the write was not seen, the
+  write was taken, and the completion was judged against the new window and
+  lost. The rule is in the Interface's Configuration registers section.
+* The tester may move ``scan_en`` from 0 ns to 4.0 ns after a rising edge of
+  ``clk`` (Integration notes, Modes and scan), and the shift mode of both
+  levels times that switch at both corners.
+* Registers 3 and 4 behave as in release 1.4.
+* The top's netlist, clock tree and scan chains are new at both grades, so
+  its views, the insertion report and the test patterns must be taken again.
+  Outline, pins, supplies, modes, latency, rates and the bank do not change.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The completion stage holds a base write in its output registers for four
+cycles and takes no other access meanwhile, ``cfg_busy`` is registered
+every cycle and also counts the last lane register, and the reorder buffer
+counts a skip from the fourth stage of its delay on. The top bench gains
+the run ``base_race``, which fails on the previous RTL and passes on this
+one. Both shift SDCs now hold ``test_mode`` alone, and the top's flow keeps
+the hold check of ``scan_en``, so repair pads its paths. The bank's flow
+already timed ``scan_en``, and its final files at both grades are byte for
+byte those of releases 1.2 and 1.3. The record is Release 1.5: the sequence
+base write and scan enable's switch.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.05 GHz
+     - 1.2 GHz
+   * - Runs
+     - bank and top, each a whole run with ``--record`` on the build of
+       commit 6e2d0c5, 2026-12-25
+     - the same
+   * - Verdict of the bank
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - Verdict of the top
+     - SIGNOFF FAIL: sdc, exceptions, constrained and clocks ended in ERROR
+       when the two timing audits passed the 180-minute time-out; 24 passed,
+       ir open on its tool row
+     - SIGNOFF FAIL in the same way; 24 passed, ir open on its tool row
+   * - Setup, slow / hold, fast (top's sign-off)
+     - +86.0 / +5.8 ps (release 1.4: +107.0 / +8.4)
+     - +40.3 / +2.1 ps (release 1.4: +34.0 / +2.2)
+   * - Flat setup / hold over both levels
+     - +75.0 / +5.0 ps
+     - +39.5 / +5.3 ps
+   * - Paths from ``scan_en`` in shift, fast-corner hold (top / bank)
+     - +113.3 / +71.2 ps, 19,475 and 6,778 endpoints
+     - +28.9 / +61.4 ps, 19,475 and 6,778 endpoints
+   * - Power at the workload
+     - 610.4 mW
+     - 658.9 mW
+   * - Drop at the banks' nodes (VDD / VSS)
+     - 2.58% / 2.79%
+     - 2.78% / 3.01%
+   * - Mutants caught (top)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The project's own checks passed on both grades' builds: flat timing 20 of 20
+(insertion 493.1 and 478.3 ps, skew 63.6 and 57.2 ps, 123.0 and 114.0 ps
+derated with no common path removed), SLVT 2.4% and 4.6%, scan shift of all
+16 chains (4,487 or 4,488 flops), reset-x, ir-cells (register files 9.7/7.9
+and 8.8/7.0 mV, cells 5.2/5.2 and 5.6/5.6 mV), pin order, pin comparison
+(638 and 2,144 items), results (0 of 31 rows missed on the RTL and the final
+netlists), the paths from ``scan_en``, and the views with the GDS check (7
+of 7).
+
+Open items
+~~~~~~~~~~
+
+* Neither top is signed off. Both whole runs ended in SIGNOFF FAIL because
+  their timing audits passed the 180-minute time-out of patience 3, and the
+  four checks that read them ended in ERROR. The configurations now have
+  patience 5, and both runs must be made again.
+* The drop at the banks' own nodes at both grades (tool rows ``tsu_top:ir``
+  and ``tsu_top_1200:ir``, the same cause as before).
+* The routed bank's utilization at both grades, as in releases 1.2 and
+  1.3.
+* Flat timing's derated skew at 1.05 GHz, 123.0 ps with no common path
+  removed, is above 120 ps. The specification judges skew on arrivals
+  midway between early and late, 63.6 ps.
+
 Release 1.4
 -----------
 

@@ -452,6 +452,24 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 83,123 (72.1%)
+   * - release-1.5-top
+     - tsu_top
+     - whole sign-off, SIGNOFF FAIL (four audit checks timed out; ir open)
+     - +86.0 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 83,332 (72.2%)
+   * - release-1.5-top-1200
+     - tsu_top (1.2 GHz)
+     - whole sign-off, SIGNOFF FAIL (four audit checks timed out; ir open)
+     - +40.3 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 83,073 (72.0%)
 
 
 Records
@@ -800,3 +818,14 @@ release-1.4-eco, release-1.4-eco-1200
   +34.0 ps, hold +2.2 ps), and the other checks were run with ``--only`` on
   the same build (lock, frozen, mutants and drc passed in one run, and bench, placement, frozen, goals and levels in another; the four timing audits (exceptions, clocks, constrained, sdc) and the routing check of the first had not ended when this release was recorded). The own checks passed on both. The lines
   are in ``runs/excerpts/``.
+
+release-1.5-top, release-1.5-top-1200
+  ``make top-gds`` and ``make top-gds GRADE=1200`` on commit 6e2d0c5 (the
+  sequence base write's wait and the shift mode's timing of ``scan_en``),
+  then whole sign-off runs with ``--record`` of both levels at each grade.
+  The banks were built again and their final files equal those of releases
+  1.2 and 1.3; both gave SIGNOFF PASS (28 passed). The flow read setup
+  +79.9 ps and hold +12.1 ps at 1.05 GHz, +36.6 ps and +9.2 ps at 1.2 GHz,
+  with no overflow and no router violation; the trim left 7,121 and 6,268
+  hold cells. The tops' whole runs both ended in SIGNOFF FAIL (1.05 GHz after 3 hours 56 minutes, 1.2 GHz after 4 hours 6 minutes, side by side), because each run's two timing audits passed the 180-minute time-out of patience 3 and the four checks that read them (sdc, exceptions, constrained, clocks) ended in ERROR. Every other check passed but ir, open on its tool row: setup +86.0 and +40.3 ps, hold +5.8 and +2.1 ps, 610.4 and 658.9 mW, mutants 29 of 30 and 19 of 20 at both. The own checks passed on both builds, and CI on a clean clone of commit 5566687 passed 33 steps in 37 minutes. The record is Release 1.5: the sequence base
+  write and scan enable's switch, and the lines are in ``runs/excerpts/``.

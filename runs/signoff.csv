@@ -45,19 +45,16 @@ tsu_top_1200,bench_latency_max_cycles,9
 tsu_top_1200,bench_latency_min_cycles,9
 tsu_top_1200,bench_lock_ops_per_kcycle,7660.8
 tsu_top_1200,bench_releases_per_kcycle,1000
-tsu_top_1200,cell_area_um2,13037.4
+tsu_top_1200,cell_area_um2,12998.8
 tsu_top_1200,core_area_um2,115358
 tsu_top_1200,die_area_um2,116870
-tsu_top_1200,excepted_endpoints,0
-tsu_top_1200,exceptions,4
-tsu_top_1200,hold_slack_ns,0.001662
+tsu_top_1200,hold_slack_ns,0.002139
 tsu_top_1200,latency_spread_cycles,0
 tsu_top_1200,period_ns,0.833
-tsu_top_1200,power_mw,659.971
-tsu_top_1200,setup_slack_ns,0.033731
-tsu_top_1200,synth_cells,56646
-tsu_top_1200,timed_endpoints,87302
-tsu_top_1200,wire_length_um,1.27573e+06
+tsu_top_1200,power_mw,658.863
+tsu_top_1200,setup_slack_ns,0.040324
+tsu_top_1200,synth_cells,57571
+tsu_top_1200,wire_length_um,1.27847e+06
 tsu_top_eco,bench_hot_lock_ops_per_kcycle,1000
 tsu_top_eco,bench_latency_max_cycles,9
 tsu_top_eco,bench_latency_min_cycles,9

@@ -1,0 +1,166 @@
+Release 1.5: the sequence base write and scan enable's switch
+=============================================================
+
+Release 1.5 mends two faults and lays out both grades' tops again from RTL
+that also holds release 1.4's register change. The runs below are named as
+in the runs table. The layouts come from commit 6e2d0c5, and the sign-off
+runs were made on those builds on 2026-12-25.
+
+The sequence base write
+-----------------------
+
+A write of the sequence base was decided in ``tsu_cfg`` from ``cfg_busy``,
+which the completion stage registered with the access from the cycle
+before, and which counted the staging FIFOs and the write port registers
+only. A completion needs its port's check cycle and three lane registers
+to reach the staging FIFOs, so a completion that entered its port register
+one to four cycles after the write was not seen. The write was taken, the
+completion was judged against the new window and lost (error bit 4), while a
+skip taken up to five cycles after the write blocked it. The top bench's new
+run ``base_race`` shows it on the previous RTL, in its first round, which is
+the case as reported:
+
+.. code-block:: text
+
+   ERROR cycle 240: engine 1 thread 1: configuration answer kind 2 tag 5728, expected kind 1 tag 5728
+   ERROR cycle 269: write of the sequence base 03e8, then a completion of 0001 1 cycles later: register 0 reads kind 3 value 03e8, expected 0000
+   ERROR cycle 282: write of the sequence base 03e8, then a completion of 0001 1 cycles later: register 1 reads kind 3 value 0010, expected 0000
+   ERROR cycle 347: head 0000 has been filled for 64 cycles and has not drained
+
+A lane register is about 150 um from the next, so no view of the port
+registers reaches the configuration registers in the cycle of the
+decision. The completion stage now holds a base write four cycles in its
+output registers before offering it, and takes no other access meanwhile.
+``cfg_busy`` is registered every cycle and counts the last lane register
+too, so the write reads every completion that entered up to five cycles
+after it, and the reorder buffer counts a skip from the fourth stage of its
+delay on, so skips block the write up to the same cycle. A completion or
+skip that comes later meets the new window when the write is taken. The
+cost is four cycles on a base write's answer.
+
+``base_race`` sends the write and then a completion, or a skip, of the
+number after the head, one to six cycles later, on an empty buffer. Up to
+five cycles the write is answered with kind 1, the head stays, and both
+entries drain once the head completes. At six the write is taken and the
+completion or skip is outside the new window. The reference model decides
+the write in the cycle the TSU does. On the previous RTL the run fails with
+8 errors; on this RTL all 12 top runs pass in the simulator and in
+sign-off's bench, and the run passes in gatesim on both grades' netlists.
+
+Scan enable's switch
+--------------------
+
+Both shift SDCs held ``scan_en`` at 1, and both functional SDCs at 0, so
+its paths to the scan enables and the clock gates' test enables had no
+setup or hold check in any sign-off mode, and the top's flow removed their
+hold check. The shift mode now holds ``test_mode`` alone, and ``scan_en``
+takes the tester's 4 ns budget with a minimum of 0 ps at the top and 50 ps
+at the bank. The top's flow keeps the hold check, so repair pads those
+paths as sign-off times them. The bank's flow already timed ``scan_en`` as
+an input, so its layout and final files did not change at either grade.
+
+``make scan-en-paths`` reads the shift mode's timing facts of each sign-off
+run:
+
+.. code-block:: text
+
+   scan_en paths: tsu_bank shift SS: 6778 endpoints (SE), setup +5656.8 ps at g_engine[5].u_queue.g_entry[4].u_icg.u_cell/SE, hold +87.4 ps at g_engine[6].u_queue.g_entry[6].entry[14]$_DFF_P_/SE
+   scan_en paths: tsu_bank shift FF: 6778 endpoints (SE), setup +5782.4 ps at g_engine[13].u_queue.g_entry[1].entry[7]$_DFF_P_/SE, hold +71.2 ps at g_engine[6].u_queue.g_entry[6].entry[14]$_DFF_P_/SE
+   scan_en paths: tsu_bank pass
+   scan_en paths: tsu_top shift SS: 19475 endpoints (SE, scan_en), setup +3779.1 ps at u_cpl_stage.g_engine[0].u_fifo.head_data[40]$_DFFE_PP_/SE, hold +205.3 ps at u_cpl_stage.g_write[0].write_entry[2]$_DFF_P_/SE
+   scan_en paths: tsu_top shift FF: 19475 endpoints (SE, scan_en), setup +4783.6 ps at u_cpl_stage.g_engine[0].u_fifo.head_data[40]$_DFFE_PP_/SE, hold +113.3 ps at u_cpl_stage.g_write[0].write_entry[2]$_DFF_P_/SE
+   scan_en paths: tsu_top pass
+   scan_en paths: tsu_bank_1200 shift SS: 6778 endpoints (SE), setup +5671.3 ps at u_lock_pipe.p2_owner[8]$_DFF_P_/SE, hold +65.3 ps at g_engine[8].u_queue.g_entry[6].entry[24]$_DFF_P_/SE
+   scan_en paths: tsu_bank_1200 shift FF: 6778 endpoints (SE), setup +5791.3 ps at u_lock_pipe.p2_owner[8]$_DFF_P_/SE, hold +61.4 ps at g_engine[8].u_queue.g_entry[6].entry[24]$_DFF_P_/SE
+   scan_en paths: tsu_bank_1200 pass
+   scan_en paths: tsu_top_1200 shift SS: 19475 endpoints (SE, scan_en), setup +4341.9 ps at u_merge_south.g_bank[6].u_fifo.g_store.g_entry[0].u_icg.u_cell/SE, hold +53.6 ps at g_engine[0].u_port.pending[16]$_DFFE_PP_/SE
+   scan_en paths: tsu_top_1200 shift FF: 19475 endpoints (SE, scan_en), setup +5119.7 ps at u_rob.g_skid[0].entry[25]$_DFF_P_/SE, hold +28.9 ps at g_engine[0].u_port.pending[16]$_DFFE_PP_/SE
+   scan_en paths: tsu_top_1200 pass
+
+The top's ``scan_en`` tree in the 1.05 GHz build holds 696 cells, 3 of them
+delay cells, to 19,096 scan flops, 371 clock gates and the eight banks.
+
+Before and after
+----------------
+
+.. table:: Before and after, the 1.05 GHz grade (release 1.4's ECO'd top and release 1.5)
+
+   ===============================================  =====================  =====================
+   Figure                                           Release 1.4            Release 1.5
+   ===============================================  =====================  =====================
+   top cells, routed                                80,401                 85,801
+   top hold cells                                   6,437                  7,121
+   top setup slack, slow (sign-off)                 +107.0 ps              +86.0 ps
+   top hold slack, fast (sign-off)                  +8.4 ps                +5.8 ps
+   flat setup slack, slow                           +85.7 ps               +75.0 ps
+   flat hold slack, fast                            +5.0 ps                +5.0 ps
+   clock insertion, slow / fast                     488.7 / 301.3 ps       493.1 / 304.2 ps
+   clock skew, slow / fast                          59.5 / 44.0 ps         63.6 / 45.7 ps
+   clock skew, slow, derated                        118.9 ps               123.0 ps
+   SLVT share, top                                  1.7%                   2.4%
+   top power, workload                              609.6 mW               610.4 mW
+   top drop at the banks' nodes (VDD / VSS)         2.58% / 2.79%          2.58% / 2.79%
+   top drop, register files and cells               9.7, 7.9; 5.2, 5.2 mV  9.7, 7.9; 5.2, 5.2 mV
+   shift-mode endpoints from ``scan_en``, top/bank  0 / 0                  19,475 / 6,778
+   their hold slack, fast, top / bank               not timed              +113.3 / +71.2 ps
+   ===============================================  =====================  =====================
+
+.. table:: Before and after, the 1.2 GHz grade (release 1.4's ECO'd top and release 1.5)
+
+   ===============================================  =====================  =====================
+   Figure                                           Release 1.4            Release 1.5
+   ===============================================  =====================  =====================
+   top cells, routed                                81,181                 81,098
+   top hold cells                                   5,540                  6,268
+   top setup slack, slow (sign-off)                 +34.0 ps               +40.3 ps
+   top hold slack, fast (sign-off)                  +2.2 ps                +2.1 ps
+   flat setup slack, slow                           +32.2 ps               +39.5 ps
+   flat hold slack, fast                            +5.3 ps                +5.3 ps
+   clock insertion, slow / fast                     478.2 / 295.3 ps       478.3 / 294.0 ps
+   clock skew, slow / fast                          58.3 / 46.9 ps         57.2 / 46.0 ps
+   clock skew, slow, derated                        115.1 ps               114.0 ps
+   SLVT share, top                                  4.3%                   4.6%
+   top power, workload                              660.0 mW               658.9 mW
+   top drop at the banks' nodes (VDD / VSS)         2.78% / 3.01%          2.78% / 3.01%
+   top drop, register files and cells               8.8, 7.0; 5.7, 5.8 mV  8.8, 7.0; 5.6, 5.6 mV
+   shift-mode endpoints from ``scan_en``, top/bank  0 / 0                  19,475 / 6,778
+   their hold slack, fast, top / bank               not timed              +28.9 / +61.4 ps
+   ===============================================  =====================  =====================
+
+The bank's sign-off at both grades times 35,342 endpoints where it timed
+28,564, the difference being its 6,778 scan enable pins, and counts three
+exceptions where it counted four (the case analysis on ``scan_en`` in
+shift).
+
+What failed or went unchecked
+-----------------------------
+
+* Neither top has a verdict from a whole run. In the 1.05 GHz top's run the
+  two timing audits (func and shift at the slow corner) passed the
+  180-minute time-out of patience 3, and the four checks that read them
+  (sdc, exceptions, constrained, clocks) ended in ERROR, so the run ends in
+  SIGNOFF FAIL. Its other 24 checks passed but ir, which is open on its tool
+  row. The 1.2 GHz top's run ended the same way, after 4 hours 6 minutes. The two runs went side by side, with CI beside them for
+  part of the time, and each audit took over three hours, against about two
+  in earlier releases. The tops' configurations now have patience 5, and
+  the next whole runs should start first in a session, with nothing heavy
+  beside them.
+* A first CI run was stopped while the two top runs held 35 GB, to keep
+  them from the machine's memory limit. A second, on a clean clone of
+  commit 5566687, passed 33 steps in 37 minutes.
+* The reference model decides a base write in the cycle the TSU does, but
+  does not follow a completion that waits in its staging FIFO behind others
+  of its write port, and the bench sends no other configuration access while
+  a base write waits. Both are stated in the bench.
+* The bank's ``--release`` runs were not made again. Its files are
+  unchanged, and its new runs pass.
+* No scan patterns were made for the new netlists (the project has no
+  ATPG).
+* Flat timing's derated skew at 1.05 GHz, from the earliest early arrival
+  to the latest late one with no common path removed, reads 123.0 ps, above
+  120 ps. The specification judges skew on arrivals midway between early
+  and late (63.6 ps).
+* The top's synthesis gives 59,783 cells at 1.05 GHz against 56,304 for
+  release 1.4's patched RTL (57,571 against 56,697 at 1.2 GHz), and the
+  routed 1.05 GHz top 85,801 cells against 80,401. The RTL change adds a
+  few registers and gates; the rest of the growth was not traced.
