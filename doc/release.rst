@@ -55,16 +55,20 @@ Sign-off
      - 1.2 GHz
    * - Runs
      - bank and top, each a whole run with ``--record`` on the build of
-       commit 6e2d0c5, 2026-12-25
+       commit 6e2d0c5, 2026-12-25; the bank under ``--release`` and the top
+       again with patience 5, 2026-12-26, on the same build
      - the same
    * - Verdict of the bank
-     - SIGNOFF PASS, 28 passed
-     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed; SIGNOFF PASS, 29 passed, under ``--release``
+     - SIGNOFF PASS, 28 passed; SIGNOFF PASS, 29 passed, under ``--release``
    * - Verdict of the top
-     - SIGNOFF FAIL: sdc, exceptions, constrained and clocks ended in ERROR
-       when the two timing audits passed the 180-minute time-out; 24 passed,
-       ir open on its tool row
-     - SIGNOFF FAIL in the same way; 24 passed, ir open on its tool row
+     - none. 2026-12-25: SIGNOFF FAIL, since sdc, exceptions, constrained and
+       clocks ended in ERROR when the two timing audits passed the
+       180-minute time-out; 24 passed, ir open on its tool row.
+       2026-12-26 (patience 5): stopped after 4 hours 12 minutes, the shift
+       audit unable to end within 300 minutes; 21 checks had passed, ir open
+     - none, in the same way (2026-12-26: stopped after 4 hours 1 minute,
+       21 passed, ir open)
    * - Setup, slow / hold, fast (top's sign-off)
      - +86.0 / +5.8 ps (release 1.4: +107.0 / +8.4)
      - +40.3 / +2.1 ps (release 1.4: +34.0 / +2.2)
@@ -96,10 +100,16 @@ of 7).
 Open items
 ~~~~~~~~~~
 
-* Neither top is signed off. Both whole runs ended in SIGNOFF FAIL because
-  their timing audits passed the 180-minute time-out of patience 3, and the
-  four checks that read them ended in ERROR. The configurations now have
-  patience 5, and both runs must be made again.
+* Neither top is signed off. The whole runs of 2026-12-25 ended in SIGNOFF
+  FAIL because their timing audits passed the 180-minute time-out of
+  patience 3, and the four checks that read them ended in ERROR. The runs
+  of 2026-12-26, with patience 5, were stopped after four hours, when the
+  shift audit's progress showed that it could not end within 300 minutes.
+  Since this release the shift mode leaves ``scan_en`` free, so its audit
+  times the whole functional logic, and a run of the audits alone points
+  to four to five hours for the functional audit and more for the shift
+  audit. The record (Release 1.5: the sequence base write and scan enable's
+  switch) gives the audits' pace.
 * The drop at the banks' own nodes at both grades (tool rows ``tsu_top:ir``
   and ``tsu_top_1200:ir``, the same cause as before).
 * The routed bank's utilization at both grades, as in releases 1.2 and

@@ -132,28 +132,86 @@ The bank's sign-off at both grades times 35,342 endpoints where it timed
 exceptions where it counted four (the case analysis on ``scan_en`` in
 shift).
 
+The tops' runs with patience 5
+------------------------------
+
+On 2026-12-26 the tops' whole runs (``signoff run signoff/tsu_top.toml -j 8
+--record`` and ``signoff run signoff/tsu_top_1200.toml -j 6 --record``)
+were started side by side at 04:12 on the builds of commit 6e2d0c5 (make
+found nothing to rebuild on commit dcf6348). Each passed 21 checks (lock,
+size, structure, design, bench, coverage, crossings, equiv, rtl, grid,
+gatesim, placement, lvs, macros, electrical, parasitics, corners, slack,
+power, mutants, drc) with ir open on its tool row, the last of them after
+3,637 s (1.05 GHz) and 5,428 s (1.2 GHz). Routing, levels, goals, record
+and the four checks that read the timing audits had not reported when the
+runs were stopped. CI and the bank's ``--release`` runs went beside the
+audits after the other checks had ended.
+
+Each audit writes a line for each item to its progress file: a pass over
+data pins and SDC commands, then two passes over the top's ports (2,134 in
+func, 2,135 in shift). The audits began at 04:44 to 04:47. The second pass
+went as follows in the 1.05 GHz run:
+
+.. table:: Second pass of the 1.05 GHz top's timing audits, 2026-12-26
+
+   ===========  ============================  ====================  ==========================
+   Time         func, ports done              shift, ports done     On the machine
+   ===========  ============================  ====================  ==========================
+   08:09-08:13  683 to 723 (10 a minute)      577 to 577            four audits
+   08:13-08:18  723 to 801 (15.6 a minute)    616 to 655 (7.8)      the 1.05 GHz audits alone
+   08:19        841                           695                   the same
+   ===========  ============================  ====================  ==========================
+
+The 1.2 GHz run was stopped at 08:13, after 4 hours 1 minute, to give the
+1.05 GHz audits the machine. The 1.05 GHz run was stopped at 08:24, after
+4 hours 12 minutes: at 7.8 ports a minute its shift audit needed about
+three hours more, past the 300-minute time-out at about 09:45, and its func
+audit about 85 minutes more.
+
+Since this release the shift mode leaves ``scan_en`` free, so the shift
+audit's timing holds the functional paths through every scan flop as well
+as the chains, which the case analysis on ``scan_en`` used to leave alone;
+its second pass moves at half the func audit's pace. In the release 1.0
+runs both audits had ended in 135 minutes side by side (runs table,
+release-1.0-bank and release-1.0-top). The func audit has slowed as well,
+and more so with other audits beside it: ten ports a minute with four
+audits on the machine, 15.6 with two.
+
+A run of the audits alone (``signoff run signoff/tsu_top.toml --only sdc
+-j 2 --out build/signoff/audit_probe``, started at 08:24 with nothing else
+on the machine) spent 40 minutes in the six corner sessions and began the
+func audit at 09:03, with the shift audit waiting for it. Its pass over data
+pins and SDC commands took 10 minutes and its first pass over the ports
+began at 09:17. It was stopped at 09:48 with 788 of the 2,134 ports done in
+that pass: 517 by 09:25, then about 12 a minute. The progress file is
+written in blocks, so a window of a few minutes reads unevenly. At that
+pace, and with the second pass as slow as in the table above, the func
+audit alone takes about four to five hours and the shift audit more, so a
+whole run of one top alone would not end within the time-out of patience
+5 (300 minutes). The release 1.0 runs
+ended both audits in 135 minutes; what has slowed the func audit since was
+not traced.
+
 What failed or went unchecked
 -----------------------------
 
-* Neither top has a verdict from a whole run. In the 1.05 GHz top's run the
-  two timing audits (func and shift at the slow corner) passed the
-  180-minute time-out of patience 3, and the four checks that read them
-  (sdc, exceptions, constrained, clocks) ended in ERROR, so the run ends in
-  SIGNOFF FAIL. Its other 24 checks passed but ir, which is open on its tool
-  row. The 1.2 GHz top's run ended the same way, after 4 hours 6 minutes. The two runs went side by side, with CI beside them for
-  part of the time, and each audit took over three hours, against about two
-  in earlier releases. The tops' configurations now have patience 5, and
-  the next whole runs should start first in a session, with nothing heavy
-  beside them.
-* A first CI run was stopped while the two top runs held 35 GB, to keep
-  them from the machine's memory limit. A second, on a clean clone of
-  commit 5566687, passed 33 steps in 37 minutes.
+* Neither top has a verdict from a whole run. In the 1.05 GHz top's run of
+  2026-12-25 the two timing audits (func and shift at the slow corner)
+  passed the 180-minute time-out of patience 3, and the four checks that
+  read them (sdc, exceptions, constrained, clocks) ended in ERROR, so the
+  run ends in SIGNOFF FAIL. Its other 24 checks passed but ir, which is
+  open on its tool row. The 1.2 GHz top's run ended the same way, after 4
+  hours 6 minutes. The runs of 2026-12-26, with patience 5, were stopped
+  after four hours (The tops' runs with patience 5, below).
+* CI: a first run of 2026-12-25 was stopped while the two top runs held
+  35 GB, to keep them from the machine's memory limit. A second, on a clean
+  clone of commit 5566687, passed 33 steps in 37 minutes. On 2026-12-26 a
+  run on a clean clone of commit dcf6348 with an empty HOME passed 33 steps
+  in 1,751 s, beside the four timing audits of the two top runs.
 * The reference model decides a base write in the cycle the TSU does, but
   does not follow a completion that waits in its staging FIFO behind others
   of its write port, and the bench sends no other configuration access while
   a base write waits. Both are stated in the bench.
-* The bank's ``--release`` runs were not made again. Its files are
-  unchanged, and its new runs pass.
 * No scan patterns were made for the new netlists (the project has no
   ATPG).
 * Flat timing's derated skew at 1.05 GHz, from the earliest early arrival

@@ -470,6 +470,24 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - 83,073 (72.0%)
+   * - release-1.5-bank-release
+     - tsu_bank (both grades)
+     - sign-off under ``--release``, SIGNOFF PASS (29) at each grade
+     - +95.5 / +45.6 (sign-off)
+     - 0
+     - +4.8 / +4.7 (sign-off)
+     - 0
+     - 0
+     - 5,087 (62.0%) / 5,137.4 (62.65%)
+   * - release-1.5-top-p5
+     - tsu_top (both grades)
+     - whole sign-off with patience 5, stopped after 21 checks passed (ir open), the timing audits unfinished
+     - as release-1.5-top
+     - 0
+     - as release-1.5-top
+     - 0
+     - 0
+     - as release-1.5-top
 
 
 Records
@@ -829,3 +847,20 @@ release-1.5-top, release-1.5-top-1200
   with no overflow and no router violation; the trim left 7,121 and 6,268
   hold cells. The tops' whole runs both ended in SIGNOFF FAIL (1.05 GHz after 3 hours 56 minutes, 1.2 GHz after 4 hours 6 minutes, side by side), because each run's two timing audits passed the 180-minute time-out of patience 3 and the four checks that read them (sdc, exceptions, constrained, clocks) ended in ERROR. Every other check passed but ir, open on its tool row: setup +86.0 and +40.3 ps, hold +5.8 and +2.1 ps, 610.4 and 658.9 mW, mutants 29 of 30 and 19 of 20 at both. The own checks passed on both builds, and CI on a clean clone of commit 5566687 passed 33 steps in 37 minutes. The record is Release 1.5: the sequence base
   write and scan enable's switch, and the lines are in ``runs/excerpts/``.
+
+release-1.5-bank-release
+  ``signoff run signoff/tsu_bank.toml --release -j 4`` and the same for
+  ``signoff/tsu_bank_1200.toml``, each with its own ``--out``, on
+  2026-12-26 on the bank builds of commit 6e2d0c5 (final files byte for
+  byte those of release 1.2). Both gave SIGNOFF PASS (29 passed, record
+  among them). The lines are in ``runs/excerpts/tsu_bank_release.txt``.
+
+release-1.5-top-p5
+  Whole runs of both tops with patience 5 on 2026-12-26, side by side from
+  04:12 on the builds of commit 6e2d0c5. Each passed 21 checks with ir open
+  on its tool row; the 1.2 GHz run was stopped after 4 hours 1 minute and
+  the 1.05 GHz run after 4 hours 12 minutes, when the shift audit's pace
+  (7.8 ports a minute in its second pass, alone) showed that it could not
+  end within the 300-minute time-out. No verdict. The record is Release
+  1.5: the sequence base write and scan enable's switch, section The tops'
+  runs with patience 5.
