@@ -488,8 +488,8 @@ Requests that meet
   when the request came from engines 0 to 7, and in cycle n - 4 when it came
   from engines 8 to 15. This holds when the completion waits behind no other
   completion on its write port, the access behind no other engine's
-  configuration access, and the lock request behind no other request of its
-  bank.
+  configuration access and no write of the sequence base, and the lock
+  request behind no other request of its bank.
 * A waiter entry is indexed by context. A context cannot be in two waiter
   lists, because a thread has at most one acquire outstanding.
 
