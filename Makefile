@@ -17,6 +17,7 @@ include scripts/results.mk
 include tools/sim.mk
 include flow/views.mk
 include scripts/pin_compare.mk
+include scripts/constraints.mk
 
 .PHONY: help test model sim sim-bank sim-top signoff signoff-bank signoff-top power-sources picture
 
@@ -81,7 +82,7 @@ signoff: signoff-top
 OWN_CHECKS = flat-timing flat-timing-selftest check-floorplan check-floorplan-selftest check-vt check-vt-selftest \
   scan-shift-bank scan-shift-top scan-shift-selftest reset-x-bank reset-x-top reset-x-selftest ir-cells ir-cells-selftest \
   pin-order pin-order-selftest pin-compare pin-compare-selftest gds-check-selftest results \
-  scan-en-paths scan-en-paths-selftest
+  scan-en-paths scan-en-paths-selftest constraints-check constraints-check-selftest
 
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)

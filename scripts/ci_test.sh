@@ -88,6 +88,8 @@ step "GDS merge check fails on a bad merge" make gds-check-selftest
 step "scan enable paths check fails on bad timing facts" make scan-en-paths-selftest
 step "pins against the release 1.2 references" make pin-compare
 step "pin comparison fails on bad pins" make pin-compare-selftest
+step "constraint coverage of the top" make constraints-check
+step "constraint coverage fails on a bad SDC" make constraints-check-selftest
 step "latency and hot lock on the RTL and final netlists" make results
 
 echo
