@@ -3,9 +3,9 @@
 include = ["signoff/tsu_top_1200.limits.toml", "signoff/tsu_top.sources.toml"]
 design = "designs/tsu_top_1200.json"
 
-# The top's timing audits, one session a mode at the slow corner, ran past 180 minutes (patience 3)
-# in the release 1.5 runs, with both grades' runs side by side.
-patience = 5
+# Patience 3 (180 minutes a tool) serves every check but the four that read the timing audits,
+# which cannot end within a run at any patience that a run can hold (their rows in signoff/pending).
+patience = 3
 
 # The grade's build folder
 [vars]
