@@ -95,7 +95,10 @@ derated with no common path removed), SLVT 2.4% and 4.6%, scan shift of all
 and 8.8/7.0 mV, cells 5.2/5.2 and 5.6/5.6 mV), pin order, pin comparison
 (638 and 2,144 items), results (0 of 31 rows missed on the RTL and the final
 netlists), the paths from ``scan_en``, and the views with the GDS check (7
-of 7).
+of 7). Constraint coverage (``make constraints-check``, added on
+2026-12-26 and run on the same builds) passed 70 of 70 at each grade: port
+registers within +25.2 and +21.1 ps of the mean clock arrival, clock pin
+slew 38.1 and 47.2 ps at the typical corner.
 
 Open items
 ~~~~~~~~~~
@@ -103,13 +106,17 @@ Open items
 * Neither top is signed off. The whole runs of 2026-12-25 ended in SIGNOFF
   FAIL because their timing audits passed the 180-minute time-out of
   patience 3, and the four checks that read them ended in ERROR. The runs
-  of 2026-12-26, with patience 5, were stopped after four hours, when the
-  shift audit's progress showed that it could not end within 300 minutes.
-  Since this release the shift mode leaves ``scan_en`` free, so its audit
-  times the whole functional logic, and a run of the audits alone points
-  to four to five hours for the functional audit and more for the shift
-  audit. The record (Release 1.5: the sequence base write and scan enable's
-  switch) gives the audits' pace.
+  of 2026-12-26, with patience 5, were stopped after four hours. Own timing
+  sessions on the 1.05 GHz layout put the audits at about 4.5 hours (func)
+  and 7 hours (shift), beyond any run that a session can hold: each audit
+  searches the paths from every one of the 1,603 inputs alone, twice and on
+  one thread, and one search takes 4.5 to 6.0 s in func and about 8 s in
+  shift. The four checks (sdc, constrained, exceptions, clocks) are open on
+  tool rows at both grades, ``make constraints-check`` stands in for them,
+  and the tops' configurations are back at patience 3. No whole run has
+  been made with these rows. The record (Release 1.5: the sequence base
+  write and scan enable's switch) gives the audits' pace and the
+  measurements.
 * The drop at the banks' own nodes at both grades (tool rows ``tsu_top:ir``
   and ``tsu_top_1200:ir``, the same cause as before).
 * The routed bank's utilization at both grades, as in releases 1.2 and

@@ -189,8 +189,71 @@ pace, and with the second pass as slow as in the table above, the func
 audit alone takes about four to five hours and the shift audit more, so a
 whole run of one top alone would not end within the time-out of patience
 5 (300 minutes). The release 1.0 runs
-ended both audits in 135 minutes; what has slowed the func audit since was
-not traced.
+ended both audits in 135 minutes; the next section measures what has
+slowed them since.
+
+What the audits' time goes to
+-----------------------------
+
+Each audit walks the top's ports twice, before and after the SDC's path
+exceptions, and for every input port makes one search of the paths from that
+port alone (``find_timing_paths -path_delay min_max -from PORT``), in an
+openroad session on one thread. A search from an output port (``-to``) takes
+milliseconds. On 2026-12-26 own openroad sessions, on one thread like the
+audits, read the layout and slow-corner extraction of the audit run above
+(``build/signoff/audit_probe``) with each mode's SDC, propagated clocks and
+on-chip variation, and timed such searches:
+
+.. table:: Paths kept and one search from an input port, 1.05 GHz top, slow corner
+
+   =============================  ================  ================
+   Item                           func              shift
+   =============================  ================  ================
+   Arrivals kept over the graph   22,624,272        22,707,740
+   Clock infos / tags             38,220 / 82,864   38,220 / 82,864
+   Endpoints                      43,693            63,168
+   Search from an engine input    4.5 to 6.0 s      7.9 to 8.1 s
+   Inputs searched in each pass   1,603             1,604
+   =============================  ================  ================
+
+The search times come from six engine inputs (func) and two (shift), with
+four such sessions on the machine; with two other sessions they read 5.6 to
+7.3 s in func. A first session that sampled every twentieth port beside
+others read 8 to 16 s for the 80 inputs among them and 0 to 43 ms for the
+outputs. At these times the func audit needs 1,603 x 2 searches of 4.5 to
+6.0 s, about 4 to 5.3 hours, and the shift audit about 7 hours, after the
+40 minutes of corner sessions that come before the audits in a run. No run
+that a session can hold ends them.
+
+Clock reconvergence pessimism removal keeps arrivals from different launch
+registers apart, one clock info for each register and edge. Turned off in
+one session, the clock infos fell to 4, the arrivals to 1,229,344 and a
+search from an engine input to 0.5 s. The arrivals gather where the fan-in
+holds many registers: 11,234 vertices with 1,000 arrivals or more hold 16.0
+million of the 22.6 million, and those with the most (2,807) lie in the
+reorder buffer's head logic, whose fan-in holds its 512 completed, 512
+skipped and 512 head-select flops.
+
+The release 1.2 top (rebuilt from the start of release 1.4's ECO in a clean
+clone of commit ad988a6), read the same way on the flow's own extraction,
+kept 16,529,025 arrivals and searched from an engine input in 2.8 to 3.4 s;
+the release 1.5 top on its flow extraction kept 21,377,413 and searched in
+4.3 to 6.4 s (two sessions side by side). In release 1.5's netlist 8,180
+vertices hold 1,000 to 1,499 arrivals each, against 997 in release 1.2's.
+With ``scan_en`` held in shift, as up to release 1.4, the shift mode timed
+as many endpoints as func. Those two differences take the audits from about
+two hours in release 1.4 to the times above. Which part of release 1.5's
+synthesis or layout spreads the head logic's arrivals over more vertices
+was not traced.
+
+So the four checks that read the audits (sdc, constrained, exceptions,
+clocks) are open on tool rows at both grades, ``make constraints-check``
+stands in for them (70 of 70 items at each grade on the release 1.5
+builds), and the tops' configurations are back at patience 3, under which
+the rest of a whole run ends in about four hours. No whole run has been made
+with these rows. The tool row ``tsu_top:ir`` was tried again on the same
+day (``signoff run signoff/tsu_top.toml --only ir``): the same 2.58% and
+2.79% at the banks' nodes, the same cause.
 
 What failed or went unchecked
 -----------------------------

@@ -488,6 +488,15 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - as release-1.5-top
+   * - release-1.5-audit-cost
+     - tsu_top (1.05 GHz; the release 1.2 top beside it)
+     - own timing sessions of the audits' path searches, and make constraints-check at both grades (70 of 70 passed at each)
+     - as release-1.5-top
+     - 0
+     - as release-1.5-top
+     - 0
+     - 0
+     - as release-1.5-top
 
 
 Records
@@ -864,3 +873,20 @@ release-1.5-top-p5
   end within the 300-minute time-out. No verdict. The record is Release
   1.5: the sequence base write and scan enable's switch, section The tops'
   runs with patience 5.
+
+release-1.5-audit-cost
+  On 2026-12-26, own openroad sessions on one thread read the 1.05 GHz
+  top's release 1.5 layout with the slow-corner extraction of a sign-off
+  run, and timed the path search that the timing audits make from each
+  input port: 4.5 to 6.0 s in func and about 8 s in shift, with 22.6 and
+  22.7 million arrivals kept apart by clock reconvergence pessimism removal
+  and 43,693 and 63,168 endpoints, so about 4.5 and 7 hours an audit. The
+  release 1.2 top, rebuilt in a clean clone of commit ad988a6, kept 16.5
+  million arrivals on the flow's extraction and searched in 2.8 to 3.4 s.
+  The four checks that read the audits went onto tool rows at both grades
+  (commit 6b0ed50), with ``make constraints-check`` standing in (commit
+  40015b1; 70 of 70 items at each grade on the release 1.5 builds) and the
+  tops back at patience 3. The tool row ``tsu_top:ir`` was tried again the
+  same day, with the same figures. The record is Release 1.5: the sequence
+  base write and scan enable's switch, section What the audits' time goes
+  to.
