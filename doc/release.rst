@@ -66,9 +66,13 @@ Sign-off
        clocks ended in ERROR when the two timing audits passed the
        180-minute time-out; 24 passed, ir open on its tool row.
        2026-12-26 (patience 5): stopped after 4 hours 12 minutes, the shift
-       audit unable to end within 300 minutes; 21 checks had passed, ir open
+       audit unable to end within 300 minutes; 21 checks had passed, ir open.
+       2026-12-26, audit checks on tool rows (patience 3): SIGNOFF OPEN, 24
+       passed, open: ir, sdc, exceptions, constrained, clocks
      - none, in the same way (2026-12-26: stopped after 4 hours 1 minute,
-       21 passed, ir open)
+       21 passed, ir open). 2026-12-26, audit checks on tool rows:
+       SIGNOFF OPEN, 24 passed, open: ir, sdc, exceptions, constrained,
+       clocks
    * - Setup, slow / hold, fast (top's sign-off)
      - +86.0 / +5.8 ps (release 1.4: +107.0 / +8.4)
      - +40.3 / +2.1 ps (release 1.4: +34.0 / +2.2)
@@ -113,8 +117,9 @@ Open items
   one thread, and one search takes 4.5 to 6.0 s in func and about 8 s in
   shift. The four checks (sdc, constrained, exceptions, clocks) are open on
   tool rows at both grades, ``make constraints-check`` stands in for them,
-  and the tops' configurations are back at patience 3. No whole run has
-  been made with these rows. The record (Release 1.5: the sequence base
+  and the tops' configurations are back at patience 3. So run on
+  2026-12-26, both tops gave SIGNOFF OPEN, 24 passed, open: ir and the four
+  audit checks, each on its tool row. The record (Release 1.5: the sequence base
   write and scan enable's switch) gives the audits' pace and the
   measurements.
 * The drop at the banks' own nodes at both grades (tool rows ``tsu_top:ir``

@@ -250,10 +250,27 @@ So the four checks that read the audits (sdc, constrained, exceptions,
 clocks) are open on tool rows at both grades, ``make constraints-check``
 stands in for them (70 of 70 items at each grade on the release 1.5
 builds), and the tops' configurations are back at patience 3, under which
-the rest of a whole run ends in about four hours. No whole run has been made
-with these rows. The tool row ``tsu_top:ir`` was tried again on the same
+the rest of a whole run ends in about four hours (next section). The tool row ``tsu_top:ir`` was tried again on the same
 day (``signoff run signoff/tsu_top.toml --only ir``): the same 2.58% and
 2.79% at the banks' nodes, the same cause.
+
+The tops' runs with the audit checks on tool rows
+-------------------------------------------------
+
+On 2026-12-26 the tops' whole runs (``signoff run signoff/tsu_top.toml -j 8
+--record`` and ``signoff run signoff/tsu_top_1200.toml -j 6 --record``)
+were started side by side at 12:06 on the builds of commit 6e2d0c5, with
+the tool rows and patience 3 of commit 6b0ed50 (make found nothing to
+rebuild). CI ran beside them from 13:45. Every check but the four that read
+the timing audits passed at each grade, ir open on its tool row as before
+(2.58% and 2.79% at 1.05 GHz, 2.78% and 3.01% at 1.2 GHz, tried again with
+the same figures and cause). The audits began at 12:56 and 12:57 and were
+halfway through their first pass over the ports (about 1,300 ports) when
+the 180-minute time-out stopped them; sdc, exceptions, constrained and
+clocks then stood open on their tool rows at 13,903 and 13,904 s.
+The 1.05 GHz run ended at 16:21, after 4 hours 15 minutes (routing passed at 15,316 s), in SIGNOFF OPEN: 24 passed; open: ir, clocks, sdc, constrained, exceptions. The 1.2 GHz run ended at 16:24, after 4 hours 18 minutes (routing at 15,475 s), in SIGNOFF OPEN with the same 24 passed and the same five open. Setup, hold, power and mutants read as in the runs of
+2026-12-25 on the same builds. The lines are in
+``runs/excerpts/tsu_top_tool_rows.txt``.
 
 What failed or went unchecked
 -----------------------------

@@ -488,6 +488,15 @@ without fill, memories and banks included where placed.
      - 0
      - 0
      - as release-1.5-top
+   * - release-1.5-top-rows
+     - tsu_top (both grades)
+     - whole sign-off with the audit checks on tool rows, patience 3: SIGNOFF OPEN, 24 passed, open ir, sdc, exceptions, constrained, clocks
+     - as release-1.5-top
+     - 0
+     - as release-1.5-top
+     - 0
+     - 0
+     - as release-1.5-top
    * - release-1.5-audit-cost
      - tsu_top (1.05 GHz; the release 1.2 top beside it)
      - own timing sessions of the audits' path searches, and make constraints-check at both grades (70 of 70 passed at each)
@@ -890,3 +899,15 @@ release-1.5-audit-cost
   same day, with the same figures. The record is Release 1.5: the sequence
   base write and scan enable's switch, section What the audits' time goes
   to.
+
+release-1.5-top-rows
+  Whole runs of both tops on 2026-12-26, side by side from 12:06 on the
+  builds of commit 6e2d0c5, with the tool rows and patience 3 of commit
+  6b0ed50 (``signoff run signoff/tsu_top.toml -j 8 --record``, ``-j 6`` for
+  ``signoff/tsu_top_1200.toml``), CI beside them from 13:45. Both ended in
+  SIGNOFF OPEN, 24 passed, open: ir, sdc, exceptions, constrained and
+  clocks, each on its tool row; the four audit checks at the 180-minute
+  time-out (13,903 and 13,904 s). 1.05 GHz after 4 hours 15 minutes, 1.2 GHz
+  after 4 hours 18 minutes; setup, hold, power and mutants as in
+  release-1.5-top, and ``runs/signoff.csv`` unchanged. The lines are in
+  ``runs/excerpts/tsu_top_tool_rows.txt``.
